@@ -1,0 +1,228 @@
+========================
+Bagley-ASR design review
+========================
+
+The plan was reviewed before any design work against the requirements and the
+kit's files. Every finding came with a failing case worked through the plan,
+and the plan was changed as the table shows (R1 to R12). A second review of the
+plan found six more cases (S1 to S6). Their fixes are part of the
+specification.
+
+No test or run in the table has been run yet, so every entry in the last column
+is planned. Bench runs are given by name and flow runs by the check they make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - Arc pairs were read without a tag test. A node that hits while its arcs
+       lie in a line now held by another address expands that line's words as
+       arcs. With node and pair reads two cycles apart, two-arc tokens also ran
+       at 2 arcs in 3 cycles (667 per 1,000 cycles).
+     - high
+     - Every cache access, node or pair, reads and tests the tag of its own
+       line. Arc lists start at even addresses, so a pair stays in one line.
+       Fills use the ports only during a stall. The access order is arbitrated
+       (see S6).
+     - alias_bignode (arcs aliasing a cached line, against the model) and
+       workload (FIGURE hit_arcs_per_kcycle). Planned.
+   * - R2
+     - The next bank is full. Survivor S for node X replaces victim V for node
+       Y, whose entry is in way 0 of another set, and way 0 is the only free
+       way of S's set. One write port must write S's entry and clear V's. The
+       successor after S, for node Y, read the hash before the clear and
+       merges into V's slot, which now holds X.
+     - high
+     - Token flags record the hash entry and its way, and the victim is
+       prefetched with them. The two successors ahead forward their
+       invalidations as known misses. On a way collision the invalidation
+       takes the port and S is filed without an entry, counted in
+       SET_CONFLICTS.
+     - full_bank (way collision with a successor for the victim's node on the
+       next clock, against the model). Planned.
+   * - R3
+     - ENGINE_RESET lands while a line is owed 100 cycles after its request.
+       The engine restarts and requests line M, and the old line's 16 beats
+       are filed as M. A reset at DQ beat 7 leaves every later fill eight beats
+       off, and a reset at CMD beat 3 sends a cut request.
+     - high
+     - On ENGINE_RESET a CMD burst finishes and the memory port discards the
+       beats still owed before it sends a new request. STATUS.engine_reset
+       stays 1 until then.
+     - reset_engine (memory latency 0, 20 and 200 cycles, reset at CMD beat 3,
+       in the latency gap and at DQ beat 7, then a frame at once, against the
+       model, with the memory model flagging cut requests). Planned.
+   * - R4
+     - SCLK is idle while CS_N is high, so a two-flop reset synchronizer in the
+       sclk domain releases only on the first two SCLK edges of the first
+       command, and a read of 0x01 becomes a write to 0x04.
+     - high
+     - The sclk domain has no synchronizer. Its framing is cleared
+       asynchronously while RST_N is low or CS_N is high and released by CS_N
+       falling, timed as recovery against the first SCLK edge. The host
+       releases RST_N before it first lowers CS_N.
+     - spi (RST_N released with SCLK stopped, a register with a known reset
+       value read and no register changed, again after a one-period CS_N
+       pulse), reset_rst, and the recovery check in signoff timing at both
+       corners. Planned.
+   * - R5
+     - The engine searches frame N from score bank 0 while bank 1 holds N + 1.
+       SCORE_RESET emptied both banks, so the resent frame could overwrite
+       bank 0 during the search.
+     - high
+     - SCORE_RESET empties only the bank being filled and full banks not yet
+       taken. The held bank stays held until its frame ends.
+     - reset_score (SCORE_RESET during a frame and a new frame at once, an
+       assertion that the writer never addresses the held bank, results
+       against the model). Planned.
+   * - R6
+     - A token's word link names slot 37 while other hypotheses write 35
+       records a frame. The ring wraps in 30 frames, and the token, still
+       inside its next word, becomes best with a link that now names another
+       word.
+     - high
+     - A slot is reused only after the host has drained it and while no token
+       in either bank links it. Record writes stop in order at a pending slot,
+       and the host resolves predecessors as it drains.
+     - records (a token alive across more than 1,024 records with its
+       backtrace compared, and a host that does not drain, checking the stop
+       and its release). Planned.
+   * - R7
+     - Epsilon removal copies a back-off state's arcs onto every node that
+       reached it, so word-history nodes carry about 1,200 arcs, which an
+       8-bit arc count cannot hold.
+     - high
+     - The arc count is 16 bits, and the arc counter and the arc sum of the
+       threshold unit are widened to match.
+     - The model's image generator checks the largest out-degree, and
+       alias_bignode has a node of over 1,000 arcs. Planned.
+   * - R8
+     - At 10 pF no output pad is within its Liberty capacitance limit at the
+       slow corner (0.66, 2.10 and 2.63 pF for the 4, 16 and 30 mA pads). A
+       4 mA pad gives CK_OUT a 14 ns edge against a 5 ns half period, and IRQ
+       with a 1 ns output delay misses by 4 ns.
+     - high
+     - Every output is a 30 mA pad (tri-state for MISO), timed from its
+       10 pF table figures (4.11 ns at slow). Each output PAD pin is listed in
+       the sign-off configuration with that reason, and IRQ has an output
+       delay of 0.
+     - signoff electrical checks and port slack in func at both corners, on
+       the placed and on the routed layout. Planned.
+   * - R9
+     - SRAM input hold is 0.85 to 1.05 ns at the slow corner, not only 0.3 to
+       0.4 ns at the fast one. With 0.3 ns of SRAM pre-skew a short
+       flop-to-address path has about -0.3 ns of hold slack at slow, and a pre-skew
+       large enough to cover it (about 1.06 ns) breaks the 0.6 ns spread.
+     - medium
+     - One delay cell on each of about 830 SRAM address, data and enable pins
+       (about 13,600 um2, 1.9% of cell area). Bit masks are tied except in the
+       token store. The pre-skew is kept for the read path.
+     - Hold at both corners after the clock tree and after routing, the SRAM
+       clock-pin insertion and hold report, and the hold-cell share against
+       8%. Planned.
+   * - R10
+     - In shift the rck, sck and sclk trees behind their test muxes arrive
+       about 1.4 ns before the clk flops, so a chain step between domains
+       misses hold by about 1 ns at the slow corner.
+     - medium
+     - The test muxes take clk from a tap of the clk tree near their domain.
+       The chains are ordered by domain with a lockup latch at each change.
+     - signoff hold in mode shift at both corners and the scan shift
+       simulation through every chain. Planned.
+   * - R11
+     - Over a macro only Metal5 (horizontal) is free for signals, so no bus
+       crosses a macro row from north to south. With the inner rows taking
+       2,254 of about 2,666 um, score read data to the datapath detours about
+       2.5 mm, roughly 0.7 ns in the busiest cycle.
+     - medium
+     - The inner rows leave two vertical channels of 60 to 80 um between their
+       macros, below the pin centres of the outer macros.
+     - Global-route overflow and placed timing (the worst paths after
+       placement). Planned.
+   * - R12
+     - A merge that improves a token leaves it in its old, worse bin, so
+       replacement by bin alone can evict a token that is now better than the
+       survivor.
+     - medium
+     - The victim's cost is prefetched and compared with the survivor's, and
+       the survivor is dropped when the victim is better. S3 completes this
+       fix.
+     - full_bank (an improved token at the head of the worst bin, against the
+       model). Planned.
+   * - S1
+     - The current bank's tokens link 700 records and this frame's survivors
+       need 400 more. After 324 every slot is live in one bank or the other.
+       The next record write stops the pipeline, draining frees nothing, and
+       the current bank's links are released only at the swap, which needs the
+       stopped pipeline. The engine waits until it is reset.
+     - high
+     - Allocation skips live slots and stops only at a pending slot, which
+       draining frees. When every slot is live the successor that needs a
+       record is dropped and counted in WLR_DROPPED, a rule on successor order
+       that the model follows.
+     - records (all slots live with records still needed, and a pending slot
+       at the pointer released by a drain, against the model). Planned.
+   * - S2
+     - At 25 MHz the last write bit is captured and its request reaches the
+       register file 20 to 30 ns later, depending on the clock phase. CS_N may
+       rise 20 to 30 ns after that edge and cleared the whole sclk domain,
+       request and data included, so the register loaded zeros, partial data
+       or nothing.
+     - high
+     - The completed write's address, data and request toggle are held in
+       flops that only RST_N resets. CS_N clears only the framing.
+     - spi (CS_N raised right after the 40th edge at several phases of SCLK
+       against clk). Planned.
+   * - S3
+     - The next bank is full and token T (cost 9,000) heads the worst bin as
+       the victim, with the tokens behind it near 8,900. A merge improves T to
+       1,000 and T stays in its list. With stale victim registers a survivor
+       of cost 5,000 overwrites T. With updated ones every later survivor above
+       1,000 is dropped while the 8,900 tokens stay.
+     - high
+     - Victim maintenance. The victim's cost follows merges, and a victim whose
+       cost belongs to a better bin is moved to the head of that bin (counted
+       in MOVED) and the next head becomes the victim before the compare.
+     - full_bank (the case above, against the model). Planned.
+   * - S4
+     - Costs add token cost, weight and score with no common base subtracted.
+       A best path gaining 150 a frame saturates at 65,535 after 437 frames
+       (4.4 s), and from then on beam, bins, merges and best choice cannot
+       tell paths apart. A model built from the same plan saturates alike, so
+       comparisons pass.
+     - high
+     - Each token's cost is normalized as it is read by subtracting the best
+       cost of the previous frame, and COST_BASE accumulates the subtracted
+       amounts so that the host can recover absolute costs.
+     - long_costs (a case that would saturate without normalization, against
+       the model). Planned.
+   * - S5
+     - RST_N falls after three of the six CMD beats, and a memory that counts
+       beats takes the next request's first three nibbles as the rest of the
+       old one and stays misframed. If RST_N falls after a whole request, the
+       16 owed beats arrive after the restart and are filed as the first new
+       line, with a valid tag.
+     - high
+     - The memory port protocol requires the external memory to be reset with
+       the chip, abandoning a partial request and every owed beat. The chip
+       drives CMD to 0 from the assertion of RST_N.
+     - reset_rst (RST_N at CMD beat 3 and while a line is owed, the memory
+       model reset with the chip and flagging any beat of an old request).
+       Planned.
+   * - S6
+     - With pair slots only on every other edge, three-arc tokens run at 3
+       arcs in 4 clocks (750 per 1,000 cycles) and five-arc tokens at 833,
+       against the goal of 990. A benchmark of even arc counts hides the loss.
+     - high
+     - A per-cycle arbitration replaces the fixed alternation. Node reads run
+       ahead in a node queue of at least three entries, and the arc buffer
+       holds at least four arcs, so a three-arc token takes three accesses in
+       three clocks.
+     - three_arc (FIGURE hit_arcs_per_kcycle on all-hit three-arc tokens) and
+       workload. Planned.
