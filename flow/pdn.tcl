@@ -1,0 +1,150 @@
+# supplies of cells and macros
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core: ring fed by the pads, TopMetal1 north-south, TopMetal2 east-west, Metal5 east-west over the rows
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 6.0 \
+    -connect_to_pads
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# each Metal5 strap lies over a rail of its own net, so the rail stacks to TopMetal1 pass through it
+add_pdn_stripe -grid core_grid -layer Metal5 -width 2.0 -pitch 45.36 -spacing 16.9 -offset 6.56 -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 40.0 -offset 10.0 -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 3.0 -pitch 40.0 -offset 10.0 -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# memories: Metal5 across the Metal4 supply pins, up to TopMetal1, sparse since Metal5 is the only
+# signal layer over them
+define_pdn_grid -name macro_grid -macro -cells {RM_IHPSG13_.*} -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid macro_grid -layer Metal5 -width 2.0 -pitch 40.0 -offset 5.0
+add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# pad feeds: the ring takes nothing from the pads by itself. A VDD pad on the north or south side
+# joins the outer loop (VDD) over the gap on TopMetal2. Every other VDD and VSS pad gets the core
+# straps of its net that pass in front of it extended into its supply bus, because a wide feed
+# there would cross straps or the loop of the other net.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set top_via [$tech findVia TopVia2EWNS]
+set via_pitch [expr {round(1.96 * $dbu)}]
+set fed [dict create]
+
+proc feed_box {net layer x1 y1 x2 y2} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+        [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] STRIPE
+}
+
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        sg13g2_IOPadVdd { set net [$block findNet VDD] ; set pin vdd }
+        sg13g2_IOPadVss { set net [$block findNet VSS] ; set pin vss }
+        default { continue }
+    }
+    set pad [$inst getBBox]
+    if {[$pad yMin] >= [$core yMax]} {
+        set side north
+    } elseif {[$pad yMax] <= [$core yMin]} {
+        set side south
+    } elseif {[$pad xMin] >= [$core xMax]} {
+        set side east
+    } else {
+        set side west
+    }
+    dict set fed [$inst getName] 0
+    set vertical [expr {$side in {north south}}]
+    set middle_of_core [expr {$vertical ? [$core yCenter] : [$core xCenter]}]
+
+    # the bus of the pad's net on the top metals, as depth from the pad's core edge and span along it
+    set bus {}
+    set height [[$inst getMaster] getHeight]
+    foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer in {TopMetal1 TopMetal2} && [$shape yMin] > $height / 2} {
+                dict set bus $layer [list [expr {$height - [$shape yMax]}] [expr {$height - [$shape yMin]}] \
+                    [$shape xMin] [$shape xMax]]
+            }
+        }
+    }
+    set along_start [expr {$vertical ? [$pad xMin] : [$pad yMin]}]
+    set edge [dict get [list north [$pad yMin] south [$pad yMax] east [$pad xMin] west [$pad xMax]] $side]
+    set inward [expr {$side in {north east} ? 1 : -1}]
+
+    if {$vertical && [$net getName] eq "VDD" && [dict exists $bus TopMetal2]} {
+        lassign [dict get $bus TopMetal2] near far low high
+        set loop ""
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getWireShapeType] eq "RING" && ![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"
+                    && abs([$box yCenter] - $edge) < abs($middle_of_core - $edge) / 2} {
+                    set loop $box
+                }
+            }
+        }
+        set start [expr {$inward > 0 ? [$loop yMin] : [$loop yMax]}]
+        feed_box $net [$tech findLayer TopMetal2] [expr {$along_start + $low}] $start \
+            [expr {$along_start + $high}] [expr {$edge + $inward * $far}]
+        dict incr fed [$inst getName]
+        continue
+    }
+
+    set layer [expr {$vertical ? "TopMetal1" : "TopMetal2"}]
+    set bus_layer [expr {[dict exists $bus $layer] ? $layer : [lindex [dict keys $bus] 0]}]
+    lassign [dict get $bus $bus_layer] near far low high
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE" || [[$box getTechLayer] getName] ne $layer} {
+                continue
+            }
+            if {$vertical} {
+                lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] across_low across_high reach_low reach_high
+            } else {
+                lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] across_low across_high reach_low reach_high
+            }
+            set strap_end [expr {$inward > 0 ? $reach_high : $reach_low}]
+            if {$across_low < $along_start + $low || $across_high > $along_start + $high
+                || abs($strap_end - $edge) > abs($middle_of_core - $edge) / 4} {
+                continue
+            }
+            set tip [expr {$edge + $inward * $far}]
+            if {$vertical} {
+                feed_box $net [$tech findLayer $layer] $across_low $strap_end $across_high $tip
+            } else {
+                feed_box $net [$tech findLayer $layer] $strap_end $across_low $tip $across_high
+            }
+            if {$bus_layer ne $layer} {
+                set vias [odb::dbSWire_create $net ROUTED]
+                set middle [expr {($across_low + $across_high) / 2}]
+                for {set depth [expr {$near + $via_pitch / 2}]} {$depth + $via_pitch / 2 <= $far} {incr depth $via_pitch} {
+                    set position [expr {$edge + $inward * $depth}]
+                    if {$vertical} {
+                        odb::dbSBox_create $vias $top_via $middle $position STRIPE
+                    } else {
+                        odb::dbSBox_create $vias $top_via $position $middle STRIPE
+                    }
+                }
+            }
+            dict incr fed [$inst getName]
+        }
+    }
+}
+dict for {pad feeds} $fed {
+    if {!$feeds} {
+        error "pdn: supply pad $pad has no feed to the core ring"
+    }
+}
+puts "pdn: [tcl::mathop::+ {*}[dict values $fed]] feeds from [dict size $fed] supply pads to the core ring"

@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit_views/sg13g2_io/lef/sg13g2_io.lef
+foreach macro $macro_cells {
+    read_lef $kit_views/sg13g2_sram/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
