@@ -1,0 +1,23 @@
+module bagley_reset_sync (
+    input  wire clk,
+    input  wire rst_n_in,
+    input  wire test_mode,
+    output wire rst_n_out
+);
+
+    reg first;
+    reg second;
+
+    always @(posedge clk or negedge rst_n_in)
+        if (!rst_n_in) begin
+            first <= 1'b0;
+            second <= 1'b0;
+        end else begin
+            first <= 1'b1;
+            second <= first;
+        end
+
+    // scan shifting needs the reset under pin control
+    assign rst_n_out = test_mode ? rst_n_in : second;
+
+endmodule
