@@ -17,7 +17,13 @@ module bagley_reset_sync (
             second <= first;
         end
 
-    // scan shifting needs the reset under pin control
-    assign rst_n_out = test_mode ? rst_n_in : second;
+    // scan shifting needs the reset under pin control. The bypass is a kit mux so that synthesis
+    // cannot merge RST_N into the reset logic behind it.
+    sg13g2_mux2_2 u_bypass (
+        .X  (rst_n_out),
+        .A0 (second),
+        .A1 (rst_n_in),
+        .S  (test_mode)
+    );
 
 endmodule
