@@ -7,3 +7,7 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(FLOW_THREADS) > $(3)/
 
 # $(call layout,script,log)
 layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
+
+# The layout tool's tree builder spends skew on data paths unless it is bounded, and the memories'
+# lead and the spread over all clock pins need a tight tree.
+CTS_OPTIONS ?= -max_skew 0.3
