@@ -12,7 +12,7 @@ export FLOW_BUILD FLOW_THREADS FLOW_SDC
 CONSTRAINTS = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl tools/tools.mk
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-flipped FORCE
+.PHONY: synth floorplan place cts check-floorplan check-floorplan-flipped early FORCE
 .DELETE_ON_ERROR:
 synth: $(FLOW_BUILD)/synth/bagley_chip.v
 floorplan: $(FLOW_BUILD)/floorplan/bagley_chip.odb
@@ -50,15 +50,27 @@ $(FLOW_BUILD)/floorplan/bagley_chip.odb: $(FLOW_BUILD)/floorplan/inputs.md5
 
 # scan chains and placement
 $(FLOW_BUILD)/place/inputs.md5: $(FLOW_BUILD)/floorplan/bagley_chip.odb FORCE
-	$(call inputs_digest,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/scan.tcl flow/place.tcl)
+	$(call inputs_digest,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/scan.tcl flow/place.tcl flow/checks.tcl)
 
 $(FLOW_BUILD)/place/bagley_chip.odb: $(FLOW_BUILD)/place/inputs.md5
-	$(call layout,flow/place.tcl,$(@D)/place.log)
+	$(call layout,flow/place.tcl,$(@D)/place.log) || { grep -E '^check: FAIL|^Error' $(@D)/place.log; exit 1; }
 	@grep -E '^scan:|^worst slack|^tns' $(@D)/place.log
+
+$(FLOW_BUILD)/place/bagley_chip.def $(FLOW_BUILD)/place/bagley_chip.v: $(FLOW_BUILD)/place/bagley_chip.odb ;
 
 $(FLOW_BUILD)/place/bagley_chip.png: $(FLOW_BUILD)/place/bagley_chip.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/place/bagley_chip.def PICTURE_FILE=$@ \
 	    $(OPENROAD) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# clock tree and repair, not yet part of the checks
+cts: $(FLOW_BUILD)/cts/bagley_chip.odb
+
+$(FLOW_BUILD)/cts/inputs.md5: $(FLOW_BUILD)/place/bagley_chip.odb FORCE
+	$(call inputs_digest,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/scan.tcl flow/cts.tcl)
+
+$(FLOW_BUILD)/cts/bagley_chip.odb: $(FLOW_BUILD)/cts/inputs.md5
+	CTS_OPTIONS="$(CTS_OPTIONS)" $(call layout,flow/cts.tcl,$(@D)/cts.log)
+	@grep -E '^cts:' $(@D)/cts.log
 
 # the placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place/bagley_chip.odb
@@ -76,4 +88,16 @@ check-floorplan-flipped: $(FLOW_BUILD)/place/bagley_chip.odb
 	@grep FAIL $(FLOW_BUILD)/place/check_flipped.log
 	@grep -q 'FAIL  u_score_store/u_bank0 MX, pins not on the south edge' $(FLOW_BUILD)/place/check_flipped.log
 
+# sign-off's early run on the placed design, which passes only as PARTIAL with no failed check
+SIGNOFF_CONFIG ?= signoff/bagley.toml
+early: $(FLOW_BUILD)/place/bagley_chip.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
+	    tail -n 1 $(FLOW_BUILD)/early.log
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]; \
+	    print("early: " + ("failed " + " ".join(failed) if failed else report["verdict"])); \
+	    sys.exit(report["verdict"] != "PARTIAL" or bool(failed))' $(FLOW_BUILD)/early/report.json
+
 FORCE:
+
+include tools/equivalence.mk

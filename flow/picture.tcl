@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $tech_lef
 read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit_views/sg13g2_io/lef/sg13g2_io.lef
 foreach macro $macro_cells {

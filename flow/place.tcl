@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 read_db $::env(FLOW_BUILD)/floorplan/bagley_chip.odb
-read_constraints
+tee -variable constraint_messages read_constraints
 
 # a first placement orders the scan chains by location
 global_placement -density $place_density
@@ -12,7 +12,10 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement
+
+# lockup latches, their ties and repair buffers join the supplies
+global_connect
+source [file join [file dirname [info script]] checks.tcl]
 
 estimate_parasitics -placement
 report_design_area
@@ -24,6 +27,7 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 
 write_db $::env(FLOW_BUILD)/place/bagley_chip.odb
 write_def $::env(FLOW_BUILD)/place/bagley_chip.def
+write_verilog -remove_cells [list sg13g2_Corner {*}$pad_fillers] $::env(FLOW_BUILD)/place/bagley_chip.v
 
 # a global route over the placement shows where the floorplan crowds wires; it is not kept
 foreach {layer adjustment} $routing_adjustments {

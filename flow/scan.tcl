@@ -227,7 +227,7 @@ proc scan_stitch {} {
                 [$latch findITerm RESET_B] connect $high
                 [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
                 [$latch findITerm D] connect $net
-                set net [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+                set net [odb::dbNet_create $block "scan_lockup_out_${chain}_$lockups"]
                 [$latch findITerm Q] connect $net
                 incr lockups
             }

@@ -1,4 +1,6 @@
 set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# sign-off reads the flow platform's technology LEF, whose via rules the written DEF must name
+set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set macro_cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set design_top bagley_chip
 
@@ -53,3 +55,15 @@ set place_density 0.60
 
 # routing, capacity kept back on each layer
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# clock tree: a trunk from the CLK_IN pad past the keep-out to the middle of the band
+set trunk_buffer sg13g2_buf_16
+set trunk_step 450.0
+set trunk_clearance 25.0
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the memories take their clock ahead of the flops, for the read path
+set sram_lead 0.3
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_pins {A_CLK B_CLK}
+set sram_hold_margin 0.1
+set hold_cell sg13g2_dlygate4sd3_1
