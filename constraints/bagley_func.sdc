@@ -29,7 +29,8 @@ set_output_delay -clock sclk -max 8.0 [get_ports MISO]
 set_output_delay -clock sclk -min 0.0 [get_ports MISO]
 
 # CS_N enables the MISO pad directly. The host samples MISO first on the 17th rising SCLK edge
-# after CS_N falls, and not at all once it rises, so the enable has 16 periods.
+# after CS_N falls, and not at all once it rises, so the enable has 16 periods. The testbench's
+# SPI host asserts this spacing at every MISO sample.
 set_multicycle_path -setup 16 -from [get_ports CS_N] -to [get_ports MISO]
 set_multicycle_path -hold 15 -from [get_ports CS_N] -to [get_ports MISO]
 

@@ -1,0 +1,65 @@
+# testbench runs, from the project root: make -f tb/bench.mk bench (or bench-RUN)
+
+BENCH_DIR ?= build/bench
+BENCH_RTL ?= $(wildcard rtl/*.v)
+BENCH_JOBS ?= 2
+
+BENCH_FILES := tb/bagley_memory.v tb/bagley_score_host.v tb/bagley_spi_host.v tb/bagley_tb.v
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SRAM := $(KIT_LIBS)/sg13g2_sram/verilog
+KIT_MODELS := \
+	$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(KIT_SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	$(KIT_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
+
+BENCH_RUNS := workload three_arc full_bank alias_bignode records long_costs \
+	reset_rst reset_engine reset_score spi score_port
+
+ARGS_workload      := +case=workload
+ARGS_three_arc     := +case=three_arc
+ARGS_full_bank     := +case=full_bank
+ARGS_alias_bignode := +case=alias_bignode
+ARGS_records       := +test=records +case=records
+ARGS_long_costs    := +case=long_costs
+ARGS_reset_rst     := +test=reset_rst +case=basic
+ARGS_reset_engine  := +test=reset_engine +case=basic
+ARGS_reset_score   := +test=reset_score +case=basic
+ARGS_spi           := +test=spi +case=basic
+ARGS_score_port    := +test=score_port +case=basic
+
+BENCH_BINARY := $(BENCH_DIR)/Vbagley_tb
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_JOBS) --top-module bagley_tb \
+		-DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+		--Mdir $(BENCH_DIR)/obj -o ../Vbagley_tb \
+		$(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| (tail -30 $(BENCH_DIR)/build.log; exit 1)
+
+bench-%: $(BENCH_BINARY)
+	@start=$$(date +%s.%N); \
+	$(BENCH_BINARY) $(ARGS_$*) +period_ns=10 +verilator+quiet > $(BENCH_DIR)/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", $$end - $$start }"); \
+	if [ "$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$*.log; then \
+		echo "$* pass $$seconds s"; \
+	else \
+		echo "$* FAIL $$seconds s"; grep -m 5 "BENCH FAIL" $(BENCH_DIR)/$*.log; tail -n 2 $(BENCH_DIR)/$*.log; exit 1; \
+	fi
+
+bench: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		$(MAKE) --no-print-directory -f tb/bench.mk bench-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+.PHONY: bench
