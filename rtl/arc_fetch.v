@@ -128,17 +128,16 @@ module arc_fetch (
     wire [3:0]  pair_arcs = head_single ? 4'd1 : 4'd2;
     wire        room = (slots_used <= (ARC_DEPTH[3:0] - pair_arcs));
 
-    // the node read of the next token comes before the pairs of this one,
-    // so the access order, and with it the miss count, is fixed by the token order
-    wire [2:0]  nodes_issued = ready_count + flight_count;
-    wire        last_token = reader_done & ~token_valid & (queue_total == 3'd1);
-    wire        next_node_issued = (nodes_issued >= 3'd2) | last_token;
-    wire        pair_wanted = head_valid & ~head_zero & room & next_node_issued;
-    wire        head_skip = head_valid & head_zero & next_node_issued;
-
     // node read for the next token
+    wire [2:0]  nodes_issued = ready_count + flight_count;
     wire        node_from_queue = (wait_count != 3'd0);
     wire        node_wanted = (node_from_queue | token_valid) & (nodes_issued < 3'd2);
+
+    // the first pair of the oldest token goes as soon as its node word is in, to keep its
+    // first arc early. A node read that can be issued goes ahead of the later pairs, so the
+    // pairs of the next token follow with no empty slot.
+    wire        pair_wanted = head_valid & ~head_zero & room & (~head_started | ~node_wanted);
+    wire        head_skip = head_valid & head_zero;
     wire [23:0] node_request = node_from_queue ? issue_entry_node : token_node;
 
     assign cache_request_valid = pair_wanted | node_wanted;
@@ -293,21 +292,25 @@ module arc_fetch (
     end
 
     // oldest arc (slot_read stays below ARC_DEPTH)
-    reg  [63:0] head_arc;
+    reg  [63:0] slot_head_arc;
     reg  [26:0] head_token;
 
+    // an empty buffer hands the arriving pair straight to the back end
+    wire        arc_bypass = (slots_filled == 4'd0);
+    wire [63:0] head_arc = arc_bypass ? cache_response_data0 : slot_head_arc;
+
     always @(*) begin
-        head_arc = slot_arc[ARC_DEPTH-1];
+        slot_head_arc = slot_arc[ARC_DEPTH-1];
         head_token = {slot_wlink_valid[ARC_DEPTH-1], slot_wlink[ARC_DEPTH-1], slot_cost[ARC_DEPTH-1]};
         for (k = 0; k < ARC_DEPTH - 1; k = k + 1) begin
             if (slot_read == k[2:0]) begin
-                head_arc = slot_arc[k];
+                slot_head_arc = slot_arc[k];
                 head_token = {slot_wlink_valid[k], slot_wlink[k], slot_cost[k]};
             end
         end
     end
 
-    assign arc_valid = (slots_filled != 4'd0);
+    assign arc_valid = ~arc_bypass | pair_response;
     assign arc_dest = head_arc[23:0];
     assign arc_weight = head_arc[35:24];
     assign arc_ilabel = head_arc[47:36];
