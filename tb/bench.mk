@@ -11,7 +11,7 @@ KIT_SRAM := $(KIT_LIBS)/sg13g2_sram/verilog
 KIT_MODELS := \
 	$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+	$(wildcard models/sg13g2_IOPad*.v) \
 	$(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(KIT_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
