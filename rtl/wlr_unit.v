@@ -33,18 +33,30 @@ module wlr_unit (
     reg  [1023:0] live_current;
     reg  [1023:0] live_next;
     reg  [1023:0] pending;
-    wire [1023:0] used;
-    wire          current_enable;
+    reg           current_valid;
+    reg  [10:0]   union_count;
+    reg  [10:0]   next_count;
     wire          current_clk;
     wire          next_clear;
-    wire [31:0]   update_high;
-    wire [31:0]   update_low;
+    wire [1023:0] update_bit;
+    wire [1023:0] store_bit;
+    wire [1023:0] pop_bit;
+    wire [9:0]    mark_target;
+    wire          mark_now;
+    wire          mark_waiting;
+    wire          next_hit;
+    wire          union_hit;
+    wire          union_step;
+    wire          next_step;
 
     reg  [9:0]  write_pointer;
     reg  [9:0]  scan_pointer;
     reg  [9:0]  queue_slot0;
     reg  [9:0]  queue_slot1;
     reg  [1:0]  queue_count;
+    reg  [63:0] scan_window;
+    reg  [15:0] scan_current;
+    reg  [15:0] scan_next;
     wire [15:0] scan_used;
     wire [15:0] scan_head;
     wire [15:0] scan_stops;
@@ -88,67 +100,96 @@ module wlr_unit (
 
     // liveness
     // allocations and link marks reach the bit vectors one cycle late through the
-    // update register. A late all_live only makes the insert stage wait a cycle.
-    assign used = live_current | live_next;
-    assign all_live = &used;
+    // update register. The current map is loaded only at the swap and is void from
+    // an engine clear to the next swap, so its bits need no clear term.
     assign next_clear = engine_clear | frame_swap;
-    assign current_enable = engine_clear | frame_swap;
+    assign update_bit = {1023'd0, update_valid} << update_slot;
 
     bagley_clock_gate u_current_gate (
         .clk         (clk),
-        .enable      (current_enable),
+        .enable      (frame_swap),
         .scan_enable (scan_enable),
         .gated_clk   (current_clk)
     );
 
-    genvar i;
-    generate
-        for (i = 0; i < 32; i = i + 1) begin : g_decode
-            assign update_high[i] = update_valid & (update_slot[9:5] == i);
-            assign update_low[i] = update_slot[4:0] == i;
+    always @(posedge current_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live_current <= 1024'd0;
+        end else begin
+            live_current <= live_next;
         end
+    end
 
-        for (i = 0; i < 1024; i = i + 1) begin : g_slot
-            wire set;
-
-            assign set = update_high[i / 32] & update_low[i % 32];
-
-            always @(posedge current_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    live_current[i] <= 1'b0;
-                end else begin
-                    live_current[i] <= live_next[i] & !engine_clear;
-                end
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live_next <= 1024'd0;
+            current_valid <= 1'b0;
+        end else begin
+            if (next_clear) begin
+                live_next <= 1024'd0;
+            end else begin
+                live_next <= live_next | update_bit;
             end
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    live_next[i] <= 1'b0;
-                end else begin
-                    live_next[i] <= (live_next[i] | set) & !next_clear;
-                end
-            end
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    pending[i] <= 1'b0;
-                end else if (engine_clear) begin
-                    pending[i] <= 1'b0;
-                end else if (set & store_valid) begin
-                    pending[i] <= 1'b1;
-                end else if (pop_now & (wlr_head == i)) begin
-                    pending[i] <= 1'b0;
-                end
+            if (engine_clear) begin
+                current_valid <= 1'b0;
+            end else if (frame_swap) begin
+                current_valid <= 1'b1;
             end
         end
-    endgenerate
+    end
+
+    // union-live count
+    // a mark is counted in its own cycle, so the insert stage sees it at the next
+    // decision. Its slot is looked up in the maps and in the update register, which
+    // still holds the previous mark. A successor with a word always writes a record,
+    // so the word selects the slot ahead of the late commit.
+    assign mark_target = (record_word != 16'd0) ? queue_slot0 : mark_slot;
+    assign mark_now = record_write | mark_enable;
+    assign mark_waiting = update_valid & (update_slot == mark_target);
+    assign next_hit = live_next[mark_target] | mark_waiting;
+    assign union_hit = (current_valid & live_current[mark_target]) | next_hit;
+    assign union_step = mark_now & !union_hit & !next_clear;
+    assign next_step = mark_now & !next_hit & !next_clear;
+    assign all_live = union_count[10];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            union_count <= 11'd0;
+            next_count <= 11'd0;
+        end else begin
+            if (union_step) begin
+                union_count <= union_count + 11'd1;
+            end else if (engine_clear) begin
+                union_count <= 11'd0;
+            end else if (frame_swap) begin
+                union_count <= next_count;
+            end
+            if (next_step) begin
+                next_count <= next_count + 11'd1;
+            end else if (next_clear) begin
+                next_count <= 11'd0;
+            end
+        end
+    end
 
     // free slot search
     // the search runs ahead of the allocations over slots that stay live for the
     // whole frame. The swap frees some of them, so the search restarts at the pointer.
     // Every pending slot lies between the head and the pointer in write order, so
     // the only one the search can meet is the head, where it waits even if live.
-    assign scan_used = used[{scan_pointer[9:4], 4'd0} +: 16];
+    // The window is read through a one-hot copy of the pointer's upper bits, which
+    // keeps the select decode off the search path.
+    always @(*) begin : window_read
+        integer w;
+        scan_current = 16'd0;
+        scan_next = 16'd0;
+        for (w = 0; w < 64; w = w + 1) begin
+            scan_current = scan_current | (live_current[16 * w +: 16] & {16{scan_window[w]}});
+            scan_next = scan_next | (live_next[16 * w +: 16] & {16{scan_window[w]}});
+        end
+    end
+
+    assign scan_used = (scan_current & {16{current_valid}}) | scan_next;
     assign scan_head = ((wlr_count != 11'd0) & (wlr_head[9:4] == scan_pointer[9:4])) ? (16'd1 << wlr_head[3:0]) : 16'd0;
     assign scan_stops = (~scan_used | scan_head) & (16'hffff << scan_pointer[3:0]);
     assign scan_first = lowest_set(scan_stops);
@@ -165,17 +206,20 @@ module wlr_unit (
         if (!rst_n) begin
             write_pointer <= 10'd0;
             scan_pointer <= 10'd0;
+            scan_window <= 64'd1;
             queue_slot0 <= 10'd0;
             queue_slot1 <= 10'd0;
             queue_count <= 2'd0;
         end else if (engine_clear) begin
             write_pointer <= 10'd0;
             scan_pointer <= 10'd0;
+            scan_window <= 64'd1;
             queue_slot0 <= 10'd0;
             queue_slot1 <= 10'd0;
             queue_count <= 2'd0;
         end else if (frame_swap) begin
             scan_pointer <= write_pointer;
+            scan_window <= 64'd1 << write_pointer[9:4];
             queue_count <= 2'd0;
         end else begin
             if (queue_pop) begin
@@ -183,10 +227,14 @@ module wlr_unit (
             end
             if (scan_take) begin
                 scan_pointer <= scan_position + 10'd1;
+                if (scan_first[3:0] == 4'd15) begin
+                    scan_window <= {scan_window[62:0], scan_window[63]};
+                end
             end else if (!scan_stop & scan_found) begin
                 scan_pointer <= scan_position;
             end else if (!scan_stop) begin
                 scan_pointer <= {scan_pointer[9:4] + 6'd1, 4'd0};
+                scan_window <= {scan_window[62:0], scan_window[63]};
             end
             if (queue_pop & (queue_count == 2'd2)) begin
                 queue_slot0 <= queue_slot1;
@@ -210,8 +258,8 @@ module wlr_unit (
             store_valid <= 1'b0;
             store_data <= 64'd0;
         end else begin
-            update_valid <= (record_write | mark_enable) & !engine_clear;
-            update_slot <= record_write ? queue_slot0 : mark_slot;
+            update_valid <= mark_now & !engine_clear;
+            update_slot <= mark_target;
             store_valid <= record_write & !engine_clear;
             if (record_write) begin
                 store_data <= {record_cost, frame_number, 5'd0, record_pred_valid, record_pred, record_word};
@@ -220,6 +268,20 @@ module wlr_unit (
     end
 
     assign wlr_busy = update_valid;
+
+    // pending records
+    assign store_bit = {1023'd0, store_valid} << update_slot;
+    assign pop_bit = {1023'd0, pop_now} << wlr_head;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 1024'd0;
+        end else if (engine_clear) begin
+            pending <= 1024'd0;
+        end else begin
+            pending <= (pending & ~pop_bit) | store_bit;
+        end
+    end
 
     // host readout of the oldest pending record
     assign pop_now = wlr_pop & (wlr_count != 11'd0);
