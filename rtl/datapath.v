@@ -37,6 +37,8 @@ module datapath (
     output reg  [31:0] arc_cycles
 );
 
+    localparam ITEM = 67;
+
     wire        accept;
     wire [16:0] weighted_sum;
     wire [15:0] weighted_cost;
@@ -59,6 +61,16 @@ module datapath (
 
     reg  [15:0] lane_score;
     wire [16:0] total_sum;
+    wire [15:0] total_cost;
+
+    wire [ITEM-1:0] score_item;
+    reg  [1:0]  queue_count;
+    reg  [3*ITEM-1:0] queue_item;
+    wire [ITEM-1:0] head_item;
+    wire        from_queue;
+    wire        pop;
+    wire        push;
+    wire [1:0]  push_position;
 
     reg  [1:0]  backlog;
     wire [1:0]  backlog_next;
@@ -126,6 +138,7 @@ module datapath (
         end
     end
 
+    // decision cycle
     always @(*) begin
         case (score_lane)
             2'd0: lane_score = score_read_data[15:0];
@@ -136,18 +149,62 @@ module datapath (
     end
 
     assign total_sum = {1'b0, score_cost} + {1'b0, lane_score};
+    assign total_cost = total_sum[16] ? 16'hffff : total_sum[15:0];
 
-    assign successor_valid = score_valid;
-    assign successor_cost = total_sum[16] ? 16'hffff : total_sum[15:0];
-    assign successor_dest = score_dest;
-    assign successor_olabel = score_olabel;
-    assign successor_wlink = score_wlink;
-    assign successor_wlink_valid = score_wlink_valid;
-    assign datapath_busy = read_valid | score_valid;
+    // a successor that is not taken in its first cycle waits in the queue, which
+    // then serves it and those behind it in order
+    assign from_queue = queue_count != 2'd0;
+    assign pop = from_queue & successor_take;
+    assign push = score_valid & (from_queue | !successor_take);
+    assign push_position = queue_count - {1'b0, pop};
+
+    assign score_item = {score_wlink_valid, score_wlink, score_olabel, score_dest, total_cost};
+    assign head_item = queue_item[ITEM-1:0];
+
+    assign successor_valid = from_queue | score_valid;
+    assign successor_cost = from_queue ? head_item[15:0] : total_cost;
+    assign successor_dest = from_queue ? head_item[39:16] : score_dest;
+    assign successor_olabel = from_queue ? head_item[55:40] : score_olabel;
+    assign successor_wlink = from_queue ? head_item[65:56] : score_wlink;
+    assign successor_wlink_valid = from_queue ? head_item[66] : score_wlink_valid;
+    assign datapath_busy = read_valid | score_valid | from_queue;
+
+    genvar e;
+    generate
+        for (e = 0; e < 3; e = e + 1) begin : g_queue
+            wire [ITEM-1:0] kept_item;
+
+            if (e < 2) begin : g_shift
+                assign kept_item = pop ? queue_item[ITEM*(e+1) +: ITEM] : queue_item[ITEM*e +: ITEM];
+            end else begin : g_last
+                assign kept_item = queue_item[ITEM*e +: ITEM];
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    queue_item[ITEM*e +: ITEM] <= {ITEM{1'b0}};
+                end else if (push & (push_position == e)) begin
+                    queue_item[ITEM*e +: ITEM] <= score_item;
+                end else begin
+                    queue_item[ITEM*e +: ITEM] <= kept_item;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+        end else if (engine_clear) begin
+            queue_count <= 2'd0;
+        end else begin
+            queue_count <= push_position + {1'b0, push};
+        end
+    end
 
     // flow control
-    // arc_ready is registered, so up to three successors can still arrive after the
-    // insert stage stops; the insert queue holds three and the backlog counts them
+    // arc_ready is registered, and the read and score stages cannot hold, so every
+    // successor still on its way when the insertion stops must fit in the queue
     assign backlog_next = backlog + {1'b0, accept} - {1'b0, successor_take};
 
     always @(posedge clk or negedge rst_n) begin

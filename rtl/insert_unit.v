@@ -71,7 +71,6 @@ module insert_unit (
 
     localparam [63:0] MERGE_MASK = 64'h2003ffffff000000;
     localparam [63:0] NEXT_MASK = 64'h1ffc000000000000;
-    localparam ITEM = 80;
 
     // hash write ports
     reg          hash_write0;
@@ -87,44 +86,41 @@ module insert_unit (
     reg  [9:0]   sweep_index;
 
     // lookup tracking
+    reg          read_seen;
     reg  [9:0]   read_set;
     reg          read_fix0;
     reg          read_fix1;
     reg  [31:0]  read_fix_data0;
     reg  [31:0]  read_fix_data1;
+    reg          score_seen;
     reg  [9:0]   score_set;
     reg          score_fix0;
     reg          score_fix1;
     reg  [31:0]  score_fix_data0;
     reg  [31:0]  score_fix_data1;
-
-    // incoming successor
-    wire [15:0]  shifted_cost;
-    wire [5:0]   in_key;
-    wire [ITEM-1:0] in_item;
+    wire [31:0]  score_way0;
+    wire [31:0]  score_way1;
     wire [31:0]  in_way0;
     wire [31:0]  in_way1;
 
-    // queue ahead of the insert stage
+    // lookup copies of the successors waiting in the datapath queue
     reg  [1:0]   queue_count;
-    reg  [3*ITEM-1:0] queue_item;
+    reg  [29:0]  queue_set;
     reg  [95:0]  queue_way0;
     reg  [95:0]  queue_way1;
     wire [95:0]  fixed_way0;
     wire [95:0]  fixed_way1;
-    wire         stage_load;
-    wire         take_queue;
-    wire         take_input;
-    wire         push_input;
+    wire         from_queue;
+    wire         pop;
+    wire         push;
     wire [1:0]   push_position;
 
-    // insert stage
-    reg          stage_valid;
-    reg  [ITEM-1:0] stage_item;
-    reg  [31:0]  stage_way0;
-    reg  [31:0]  stage_way1;
+    // successor under decision
+    wire         stage_valid;
+    wire [31:0]  stage_way0;
+    wire [31:0]  stage_way1;
     wire [15:0]  stage_cost;
-    wire [6:0]   stage_level;
+    wire [15:0]  shifted_cost;
     wire [5:0]   stage_key;
     wire [4:0]   stage_bin;
     wire [23:0]  stage_dest;
@@ -293,22 +289,26 @@ module insert_unit (
     // write presented from that cycle on is folded into the successor's copy
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_seen <= 1'b0;
             read_set <= 10'd0;
             read_fix0 <= 1'b0;
             read_fix1 <= 1'b0;
             read_fix_data0 <= 32'd0;
             read_fix_data1 <= 32'd0;
+            score_seen <= 1'b0;
             score_set <= 10'd0;
             score_fix0 <= 1'b0;
             score_fix1 <= 1'b0;
             score_fix_data0 <= 32'd0;
             score_fix_data1 <= 32'd0;
         end else begin
+            read_seen <= lookup_enable & !engine_clear;
             read_set <= lookup_set;
             read_fix0 <= hash_write0 & (hash_address0 == lookup_set);
             read_fix1 <= hash_write1 & (hash_address1 == lookup_set);
             read_fix_data0 <= hash_data0;
             read_fix_data1 <= hash_data1;
+            score_seen <= read_seen & !engine_clear;
             score_set <= read_set;
             if (hash_write0 & (hash_address0 == read_set)) begin
                 score_fix0 <= 1'b1;
@@ -327,60 +327,53 @@ module insert_unit (
         end
     end
 
-    assign in_way0 = (hash_write0 & (hash_address0 == score_set)) ? hash_data0 : (score_fix0 ? score_fix_data0 : way0_data);
-    assign in_way1 = (hash_write1 & (hash_address1 == score_set)) ? hash_data1 : (score_fix1 ? score_fix_data1 : way1_data);
-
-    // incoming successor
-    assign shifted_cost = successor_cost >> key_shift;
-    assign in_key = (shifted_cost > 16'd63) ? 6'd63 : shifted_cost[5:0];
-    assign in_item = {successor_wlink_valid, successor_wlink, successor_olabel, successor_dest, in_key, beam_level, successor_cost};
+    assign score_way0 = score_fix0 ? score_fix_data0 : way0_data;
+    assign score_way1 = score_fix1 ? score_fix_data1 : way1_data;
+    assign in_way0 = (hash_write0 & (hash_address0 == score_set)) ? hash_data0 : score_way0;
+    assign in_way1 = (hash_write1 & (hash_address1 == score_set)) ? hash_data1 : score_way1;
 
     // queue
-    assign stage_load = !stage_valid | fire;
-    assign take_queue = stage_load & (queue_count != 2'd0);
-    assign take_input = stage_load & (queue_count == 2'd0) & successor_valid;
-    assign push_input = successor_valid & !take_input;
-    assign push_position = queue_count - {1'b0, take_queue};
-    assign successor_take = take_queue | take_input;
+    // the datapath keeps the successors that were not taken in their first cycle,
+    // and this copy keeps their hash ways in step with the writes that follow
+    assign from_queue = queue_count != 2'd0;
+    assign pop = from_queue & fire;
+    assign push = score_seen & (from_queue | !fire);
+    assign push_position = queue_count - {1'b0, pop};
+    assign successor_take = fire;
 
     genvar e;
     generate
         for (e = 0; e < 3; e = e + 1) begin : g_queue
-            wire [9:0] entry_set;
+            wire [9:0]  entry_set;
+            wire [9:0]  kept_set;
+            wire [31:0] kept_way0;
+            wire [31:0] kept_way1;
 
-            assign entry_set = queue_item[ITEM*e+38 -: 10] ^ queue_item[ITEM*e+48 -: 10];
+            assign entry_set = queue_set[10*e +: 10];
             assign fixed_way0[32*e +: 32] = (hash_write0 & (hash_address0 == entry_set)) ? hash_data0 : queue_way0[32*e +: 32];
             assign fixed_way1[32*e +: 32] = (hash_write1 & (hash_address1 == entry_set)) ? hash_data1 : queue_way1[32*e +: 32];
-        end
-    endgenerate
-
-    generate
-        for (e = 0; e < 3; e = e + 1) begin : g_slot
-            wire [ITEM-1:0] kept_item;
-            wire [31:0]     kept_way0;
-            wire [31:0]     kept_way1;
 
             if (e < 2) begin : g_shift
-                assign kept_item = take_queue ? queue_item[ITEM*(e+1) +: ITEM] : queue_item[ITEM*e +: ITEM];
-                assign kept_way0 = take_queue ? fixed_way0[32*(e+1) +: 32] : fixed_way0[32*e +: 32];
-                assign kept_way1 = take_queue ? fixed_way1[32*(e+1) +: 32] : fixed_way1[32*e +: 32];
+                assign kept_set = pop ? queue_set[10*(e+1) +: 10] : entry_set;
+                assign kept_way0 = pop ? fixed_way0[32*(e+1) +: 32] : fixed_way0[32*e +: 32];
+                assign kept_way1 = pop ? fixed_way1[32*(e+1) +: 32] : fixed_way1[32*e +: 32];
             end else begin : g_last
-                assign kept_item = queue_item[ITEM*e +: ITEM];
+                assign kept_set = entry_set;
                 assign kept_way0 = fixed_way0[32*e +: 32];
                 assign kept_way1 = fixed_way1[32*e +: 32];
             end
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    queue_item[ITEM*e +: ITEM] <= {ITEM{1'b0}};
+                    queue_set[10*e +: 10] <= 10'd0;
                     queue_way0[32*e +: 32] <= 32'd0;
                     queue_way1[32*e +: 32] <= 32'd0;
-                end else if (push_input & (push_position == e)) begin
-                    queue_item[ITEM*e +: ITEM] <= in_item;
+                end else if (push & (push_position == e)) begin
+                    queue_set[10*e +: 10] <= score_set;
                     queue_way0[32*e +: 32] <= in_way0;
                     queue_way1[32*e +: 32] <= in_way1;
                 end else begin
-                    queue_item[ITEM*e +: ITEM] <= kept_item;
+                    queue_set[10*e +: 10] <= kept_set;
                     queue_way0[32*e +: 32] <= kept_way0;
                     queue_way1[32*e +: 32] <= kept_way1;
                 end
@@ -394,46 +387,27 @@ module insert_unit (
         end else if (engine_clear) begin
             queue_count <= 2'd0;
         end else begin
-            queue_count <= push_position + {1'b0, push_input};
+            queue_count <= push_position + {1'b0, push};
         end
     end
 
-    // insert stage register
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_valid <= 1'b0;
-            stage_item <= {ITEM{1'b0}};
-            stage_way0 <= 32'd0;
-            stage_way1 <= 32'd0;
-        end else if (engine_clear) begin
-            stage_valid <= 1'b0;
-        end else if (stage_load) begin
-            stage_valid <= take_queue | take_input;
-            if (take_queue) begin
-                stage_item <= queue_item[ITEM-1:0];
-                stage_way0 <= fixed_way0[31:0];
-                stage_way1 <= fixed_way1[31:0];
-            end else if (take_input) begin
-                stage_item <= in_item;
-                stage_way0 <= in_way0;
-                stage_way1 <= in_way1;
-            end
-        end
-    end
-
-    assign stage_cost = stage_item[15:0];
-    assign stage_level = stage_item[22:16];
-    assign stage_key = stage_item[28:23];
-    assign stage_dest = stage_item[52:29];
-    assign stage_olabel = stage_item[68:53];
-    assign stage_wlink = stage_item[78:69];
-    assign stage_wlink_valid = stage_item[79];
-    assign stage_set = stage_dest[9:0] ^ stage_dest[19:10];
+    // successor under decision
+    assign stage_valid = successor_valid;
+    assign stage_cost = successor_cost;
+    assign stage_dest = successor_dest;
+    assign stage_olabel = successor_olabel;
+    assign stage_wlink = successor_wlink;
+    assign stage_wlink_valid = successor_wlink_valid;
+    assign stage_set = from_queue ? queue_set[9:0] : score_set;
+    assign stage_tag = successor_dest[23:10];
+    assign stage_way0 = from_queue ? queue_way0[31:0] : score_way0;
+    assign stage_way1 = from_queue ? queue_way1[31:0] : score_way1;
+    assign shifted_cost = stage_cost >> key_shift;
+    assign stage_key = (shifted_cost > 16'd63) ? 6'd63 : shifted_cost[5:0];
     assign stage_bin = stage_key[5:1];
-    assign stage_tag = stage_dest[23:10];
 
     // beam test
-    assign test_level = stage_level;
+    assign test_level = beam_level;
     assign test_fire = fire;
 
     // lookup result
@@ -838,6 +812,6 @@ module insert_unit (
         end
     end
 
-    assign back_idle = !datapath_busy & (queue_count == 2'd0) & !stage_valid & !wlr_busy;
+    assign back_idle = !datapath_busy & !wlr_busy;
 
 endmodule

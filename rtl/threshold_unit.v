@@ -43,6 +43,8 @@ module threshold_unit #(
     wire [22:0] scaled_cost;
     wire [22:0] level_full;
 
+    reg  [31:0] pass_threshold;
+
     reg  [5:0]  index;
     reg  [15:0] limit;
     reg  [15:0] share;
@@ -63,6 +65,15 @@ module threshold_unit #(
     wire [16*DIST_ENTRIES-1:0] table_value;
 
     integer e;
+    integer s;
+
+    function [31:0] entry_threshold;
+        input integer entry;
+        input integer shift;
+        begin
+            entry_threshold = (((entry + 1) << shift) + DIST_ENTRIES - 1) / DIST_ENTRIES;
+        end
+    endfunction
 
     // beam settings
     // the clipped shifts are registered, so they follow a write of the register one
@@ -88,8 +99,21 @@ module threshold_unit #(
     assign level_full = scaled_cost >> shift_clip;
     assign beam_level = (level_full > 23'd64) ? 7'd64 : level_full[6:0];
 
-    // beam test of the successor in the insert stage
-    assign beam_pass = test_level <= {1'b0, index};
+    // beam test
+    // q <= idx holds exactly when the cost is below ceil((idx + 1) * 2^s / N), so the
+    // test compares the cost with a threshold taken from the settings and the index
+    always @(*) begin
+        pass_threshold = 32'd0;
+        for (e = 0; e < DIST_ENTRIES; e = e + 1) begin
+            for (s = 6; s <= 16; s = s + 1) begin
+                if ((index == e[5:0]) & (shift_clip == s[4:0])) begin
+                    pass_threshold = pass_threshold | entry_threshold(e, s);
+                end
+            end
+        end
+    end
+
+    assign beam_pass = {16'd0, beam_cost} < pass_threshold;
 
     always @(*) begin
         share = 16'd0;
@@ -118,7 +142,7 @@ module threshold_unit #(
     end
 
     // distribution table
-    assign table_enable = table_init | test_fire;
+    assign table_enable = table_init | test_fire | !rst_n;
 
     bagley_clock_gate u_table_gate (
         .clk         (clk),
@@ -135,16 +159,16 @@ module threshold_unit #(
             reg  [15:0] value;
             wire        below;
             wire [15:0] decayed;
-            wire [15:0] step;
-            wire [15:0] value_next;
+            wire [15:0] raised;
+            wire [15:0] lowered;
 
-            // (65535 - P) >> K equals ~(P >> K) within the low 16 - K bits, and
-            // P - (P >> K) is P + ~(P >> K) + 1, so one shifter and one adder serve both
+            // (65535 - P) >> K equals ~(P >> K) within the low 16 - K bits. Both results
+            // are formed apart from the level, which arrives late and only selects one.
             assign table_value[16*i +: 16] = value;
             assign below = test_level <= i;
             assign decayed = value >> decay;
-            assign step = ~decayed & (below ? decay_mask : 16'hffff);
-            assign value_next = value + step + {15'd0, !below};
+            assign raised = value + (~decayed & decay_mask);
+            assign lowered = value - decayed;
 
             always @(posedge table_clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -152,7 +176,7 @@ module threshold_unit #(
                 end else if (table_init) begin
                     value <= START;
                 end else begin
-                    value <= value_next;
+                    value <= below ? raised : lowered;
                 end
             end
         end
