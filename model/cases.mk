@@ -1,4 +1,4 @@
-DIST_ENTRIES ?= 32
+DIST_ENTRIES ?= 16
 BUILD ?= build
 
 .PHONY: cases check-model

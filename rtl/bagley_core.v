@@ -1,5 +1,5 @@
 module bagley_core #(
-    parameter DIST_ENTRIES = 32
+    parameter DIST_ENTRIES = 16
 ) (
     input  wire        clk_in,
     input  wire        rst_n,
