@@ -8,8 +8,12 @@ and the plan was changed as the table shows (R1 to R12). A second review of the
 plan found six more cases (S1 to S6). Their fixes are part of the
 specification.
 
-No test or run in the table has been run yet, so every entry in the last column
-is planned. Bench runs are given by name and flow runs by the check they make.
+The last column gives each test or run and its outcome. Bench runs are given by
+name and flow runs by the check they make. Each bench run compares every
+frame's registers and word-link records with the reference model, and all
+eleven pass (workload, three_arc, full_bank, alias_bignode, records,
+long_costs, reset_rst, reset_engine, reset_score, spi and score_port). Flow
+figures after the clock tree are on placement wires.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +23,7 @@ is planned. Bench runs are given by name and flow runs by the check they make.
      - Failing case
      - Severity
      - Fix or reason for none
-     - Test or run
+     - Test or run, outcome
    * - R1
      - Arc pairs were read without a tag test. A node that hits while its arcs
        lie in a line now held by another address expands that line's words as
@@ -30,8 +34,8 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        line. Arc lists start at even addresses, so a pair stays in one line.
        Fills use the ports only during a stall. The access order is arbitrated
        (see S6).
-     - alias_bignode (arcs aliasing a cached line, against the model) and
-       workload (FIGURE hit_arcs_per_kcycle). Planned.
+     - alias_bignode (arcs aliasing a cached line, against the model) passes.
+       workload passes and measures FIGURE hit_arcs_per_kcycle at 999.
    * - R2
      - The next bank is full. Survivor S for node X replaces victim V for node
        Y, whose entry is in way 0 of another set, and way 0 is the only free
@@ -45,7 +49,7 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        takes the port and S is filed without an entry, counted in
        SET_CONFLICTS.
      - full_bank (way collision with a successor for the victim's node on the
-       next clock, against the model). Planned.
+       next clock, against the model) passes.
    * - R3
      - ENGINE_RESET lands while a line is owed 100 cycles after its request.
        The engine restarts and requests line M, and the old line's 16 beats
@@ -57,7 +61,7 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        stays 1 until then.
      - reset_engine (memory latency 0, 20 and 200 cycles, reset at CMD beat 3,
        in the latency gap and at DQ beat 7, then a frame at once, against the
-       model, with the memory model flagging cut requests). Planned.
+       model, with the memory model flagging cut requests) passes.
    * - R4
      - SCLK is idle while CS_N is high, so a two-flop reset synchronizer in the
        sclk domain releases only on the first two SCLK edges of the first
@@ -69,8 +73,8 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        releases RST_N before it first lowers CS_N.
      - spi (RST_N released with SCLK stopped, a register with a known reset
        value read and no register changed, again after a one-period CS_N
-       pulse), reset_rst, and the recovery check in signoff timing at both
-       corners. Planned.
+       pulse) and reset_rst pass. The recovery check in sign-off timing at
+       both corners is not yet run.
    * - R5
      - The engine searches frame N from score bank 0 while bank 1 holds N + 1.
        SCORE_RESET emptied both banks, so the resent frame could overwrite
@@ -80,7 +84,7 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        taken. The held bank stays held until its frame ends.
      - reset_score (SCORE_RESET during a frame and a new frame at once, an
        assertion that the writer never addresses the held bank, results
-       against the model). Planned.
+       against the model) passes.
    * - R6
      - A token's word link names slot 37 while other hypotheses write 35
        records a frame. The ring wraps in 30 frames, and the token, still
@@ -92,7 +96,7 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        and the host resolves predecessors as it drains.
      - records (a token alive across more than 1,024 records with its
        backtrace compared, and a host that does not drain, checking the stop
-       and its release). Planned.
+       and its release) passes.
    * - R7
      - Epsilon removal copies a back-off state's arcs onto every node that
        reached it, so word-history nodes carry about 1,200 arcs, which an
@@ -100,8 +104,8 @@ is planned. Bench runs are given by name and flow runs by the check they make.
      - high
      - The arc count is 16 bits, and the arc counter and the arc sum of the
        threshold unit are widened to match.
-     - The model's image generator checks the largest out-degree, and
-       alias_bignode has a node of over 1,000 arcs. Planned.
+     - The model's image generator checks the largest out-degree of every
+       case it writes. alias_bignode, with a node of 1,200 arcs, passes.
    * - R8
      - At 10 pF no output pad is within its Liberty capacitance limit at the
        slow corner (0.66, 2.10 and 2.63 pF for the 4, 16 and 30 mA pads). A
@@ -112,20 +116,22 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        10 pF table figures (4.11 ns at slow). Each output PAD pin is listed in
        the sign-off configuration with that reason, and IRQ has an output
        delay of 0.
-     - signoff electrical checks and port slack in func at both corners, on
-       the placed and on the routed layout. Planned.
+     - Sign-off electrical checks and port slack in func at both corners, on
+       the placed and on the routed layout. Not yet run.
    * - R9
      - SRAM input hold is 0.85 to 1.05 ns at the slow corner, not only 0.3 to
        0.4 ns at the fast one. With 0.3 ns of SRAM pre-skew a short
        flop-to-address path has about -0.3 ns of hold slack at slow, and a pre-skew
        large enough to cover it (about 1.06 ns) breaks the 0.6 ns spread.
      - medium
-     - One delay cell on each of about 830 SRAM address, data and enable pins
-       (about 13,600 um2, 1.9% of cell area). Bit masks are tied except in the
-       token store. The pre-skew is kept for the read path.
-     - Hold at both corners after the clock tree and after routing, the SRAM
-       clock-pin insertion and hold report, and the hold-cell share against
-       8%. Planned.
+     - Delay cells on the SRAM address, data and enable pins whose paths need
+       them. One on each of about 830 pins would take about 13,600 um2, 1.4%
+       of cell area. Bit masks are tied except in the token store. The pre-skew
+       is kept for the read path.
+     - After the clock tree on placement wires, the worst hold slack is
+       +0.154 ns at slow and +0.041 ns at fast, the SRAM clock pins arrive at 2.913 to 3.085 ns
+       against 3.215 to 3.372 ns at the flops (slow), and 225 hold cells take
+       0.32% of standard-cell area. Hold after routing is not yet run.
    * - R10
      - In shift the rck, sck and sclk trees behind their test muxes arrive
        about 1.4 ns before the clk flops, so a chain step between domains
@@ -133,8 +139,8 @@ is planned. Bench runs are given by name and flow runs by the check they make.
      - medium
      - The test muxes take clk from a tap of the clk tree near their domain.
        The chains are ordered by domain with a lockup latch at each change.
-     - signoff hold in mode shift at both corners and the scan shift
-       simulation through every chain. Planned.
+     - Sign-off hold in mode shift at both corners and the scan shift
+       simulation through every chain. Not yet run.
    * - R11
      - Over a macro only Metal5 (horizontal) is free for signals, so no bus
        crosses a macro row from north to south. With the inner rows taking
@@ -143,8 +149,9 @@ is planned. Bench runs are given by name and flow runs by the check they make.
      - medium
      - The inner rows leave two vertical channels of 60 to 80 um between their
        macros, below the pin centres of the outer macros.
-     - Global-route overflow and placed timing (the worst paths after
-       placement). Planned.
+     - At placement the clk paths meet the slow corner with +0.23 ns, and
+       after the clock tree the worst setup slack is +0.636 ns at slow, both on
+       placement wires. Global-route overflow is not yet run.
    * - R12
      - A merge that improves a token leaves it in its old, worse bin, so
        replacement by bin alone can evict a token that is now better than the
@@ -154,7 +161,7 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        the survivor is dropped when the victim is better. S3 completes this
        fix.
      - full_bank (an improved token at the head of the worst bin, against the
-       model). Planned.
+       model) passes.
    * - S1
      - The current bank's tokens link 700 records and this frame's survivors
        need 400 more. After 324 every slot is live in one bank or the other.
@@ -166,8 +173,10 @@ is planned. Bench runs are given by name and flow runs by the check they make.
        draining frees. When every slot is live the successor that needs a
        record is dropped and counted in WLR_DROPPED, a rule on successor order
        that the model follows.
-     - records (all slots live with records still needed, and a pending slot
-       at the pointer released by a drain, against the model). Planned.
+     - Fixed. Allocation skips live slots, stops only on a pending slot and
+       drops and counts when every slot is live. records (all slots live with
+       records still needed, and a pending slot at the pointer released by a
+       drain, against the model) passes.
    * - S2
      - At 25 MHz the last write bit is captured and its request reaches the
        register file 20 to 30 ns later, depending on the clock phase. CS_N may
@@ -177,8 +186,9 @@ is planned. Bench runs are given by name and flow runs by the check they make.
      - high
      - The completed write's address, data and request toggle are held in
        flops that only RST_N resets. CS_N clears only the framing.
-     - spi (CS_N raised right after the 40th edge at several phases of SCLK
-       against clk). Planned.
+     - Fixed. The holding registers are reset only by RST_N. spi (CS_N raised
+       right after the last bit at several phases of SCLK against clk)
+       passes.
    * - S3
      - The next bank is full and token T (cost 9,000) heads the worst bin as
        the victim, with the tokens behind it near 8,900. A merge improves T to
@@ -189,7 +199,8 @@ is planned. Bench runs are given by name and flow runs by the check they make.
      - Victim maintenance. The victim's cost follows merges, and a victim whose
        cost belongs to a better bin is moved to the head of that bin (counted
        in MOVED) and the next head becomes the victim before the compare.
-     - full_bank (the case above, against the model). Planned.
+     - Fixed. Victim maintenance moves an improved head to its bin. full_bank
+       (the case above, against the model) passes.
    * - S4
      - Costs add token cost, weight and score with no common base subtracted.
        A best path gaining 150 a frame saturates at 65,535 after 437 frames
@@ -200,8 +211,8 @@ is planned. Bench runs are given by name and flow runs by the check they make.
      - Each token's cost is normalized as it is read by subtracting the best
        cost of the previous frame, and COST_BASE accumulates the subtracted
        amounts so that the host can recover absolute costs.
-     - long_costs (a case that would saturate without normalization, against
-       the model). Planned.
+     - Fixed by the base subtraction and COST_BASE. long_costs (a case that
+       would saturate without normalization, against the model) passes.
    * - S5
      - RST_N falls after three of the six CMD beats, and a memory that counts
        beats takes the next request's first three nibbles as the rest of the
@@ -212,17 +223,18 @@ is planned. Bench runs are given by name and flow runs by the check they make.
      - The memory port protocol requires the external memory to be reset with
        the chip, abandoning a partial request and every owed beat. The chip
        drives CMD to 0 from the assertion of RST_N.
-     - reset_rst (RST_N at CMD beat 3 and while a line is owed, the memory
-       model reset with the chip and flagging any beat of an old request).
-       Planned.
+     - Fixed as a rule of the memory port protocol. reset_rst (RST_N at CMD
+       beat 3 and while a line is owed, the memory model reset with the chip
+       and flagging any beat of an old request) passes.
    * - S6
      - With pair slots only on every other edge, three-arc tokens run at 3
        arcs in 4 clocks (750 per 1,000 cycles) and five-arc tokens at 833,
        against the goal of 990. A benchmark of even arc counts hides the loss.
      - high
-     - A per-cycle arbitration replaces the fixed alternation. Node reads run
-       ahead in a node queue of at least three entries, and the arc buffer
-       holds at least four arcs, so a three-arc token takes three accesses in
-       three clocks.
-     - three_arc (FIGURE hit_arcs_per_kcycle on all-hit three-arc tokens) and
-       workload. Planned.
+     - A per-cycle arbitration replaces the fixed alternation. A token's first
+       pair access goes in the cycle its node word arrives, the next node
+       access takes the next free slot, and a pair passes an empty arc buffer.
+       The node queue holds three tokens and the arc buffer five arcs, so a
+       three-arc token takes three accesses in three clocks.
+     - Fixed. three_arc (FIGURE hit_arcs_per_kcycle on all-hit three-arc
+       tokens) passes and measures 1000, and workload measures 999.

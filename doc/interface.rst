@@ -321,7 +321,7 @@ Registers
 =========
 
 Registers are 32 bits wide at word addresses 0x00 to 0x7F. Unlisted addresses
-read 0 and ignore writes, and unused bits read 0. N is ``DIST_ENTRIES`` (32 in
+read 0 and ignore writes, and unused bits read 0. N is ``DIST_ENTRIES`` (16 in
 this build), and the reset values depend on it where noted. The last column
 gives the outcome of ENGINE_RESET. "Cleared" means the register returns to its
 RST_N value.
@@ -368,7 +368,7 @@ RST_N value.
    * - 0x06
      - BEAM
      - RW
-     - 0x000020CC
+     - 0x000010CC
      - Fields below (THRESHOLD_INIT resets to N/2). Kept.
    * - 0x07
      - FRAME_COUNT
@@ -403,7 +403,7 @@ RST_N value.
    * - 0x0D
      - THRESHOLD
      - RO
-     - 0x00000010
+     - 0xFFFF0008
      - [5:0] idx now, [31:16] L. Reset idx is THRESHOLD_INIT clipped to N - 1.
        Back to the reset value.
    * - 0x0E
@@ -480,7 +480,7 @@ RST_N value.
    * - 0x1C
      - DIST_SHARE
      - RO
-     - 0x000087FF
+     - 0x00008FFF
      - [15:0] P[idx] now. The reset value is floor((idx + 1) * 65535 / N).
        Back to the reset value.
    * - 0x20
@@ -571,8 +571,8 @@ BEAM reads back as written, and the clipping applies where the fields are used.
 Every write of BEAM sets the threshold state to its initial value at once.
 
 The L field of THRESHOLD is set during the sweep of each frame, so it shows the L
-of the frame in progress, or of the last frame between frames. It reads 0 until
-the first frame starts.
+of the frame in progress, or of the last frame between frames. It reads 65,535
+after RST_N and ENGINE_RESET, which is also the L of frame 0.
 
 
 IRQ

@@ -12,8 +12,9 @@ next frame. The host reads the best token and the word-link records over SPI.
 
 The chip is one level, ``bagley``, in IHP SG13G2 at 100 MHz. The top module
 ``bagley_chip`` holds the 72-pad ring around the flat core ``bagley_core``,
-which contains about 33,000 standard cells and 12 SRAM macros. There are no
-hardened partitions, so the flat timing of the core is the timing of the level.
+which contains 51,551 standard cells after synthesis and 12 SRAM macros. There
+are no hardened partitions, so the flat timing of the core is the timing of the
+level.
 Pins, protocols and registers are specified in *Bagley-ASR interface*.
 
 
@@ -88,8 +89,9 @@ Clock gates are ``bagley_clock_gate`` cells (the kit's ``sg13g2_slgcp_1`` with
 its test enable on SCAN_EN). The gated groups are the engine, which is enabled
 while a frame, a sweep or a reset sequence is active or a register access needs
 it, the head and count registers of each bin (enabled on a change), the
-distribution table (enabled on a beam test), the register file (enabled on a
-write) and the storage of both FIFOs (enabled on a push).
+distribution table (enabled on a beam test, a BEAM write, an engine reset and
+while the clk reset is held, so that it loads its start values), the register
+file (enabled on a write) and the storage of both FIFOs (enabled on a push).
 
 
 Units and memories
@@ -131,27 +133,31 @@ Units and memories
      - Bin walk best first over the current bank and the list walk.
    * - ``arc_fetch``
      - clk
-     - Node queue, access arbitration, arc buffer and arc issue.
+     - Node queue (three tokens), access arbitration, arc buffer (five arcs)
+       and arc issue.
    * - ``engine_ctrl``
      - clk
      - Frame sequencing and the engine reset sequence.
    * - ``datapath``
      - clk
-     - Score read, cost addition and the input of the beam test.
+     - Score read, cost addition and a queue of three successors waiting for
+       the insertion.
    * - ``threshold_unit``
      - clk
-     - Distribution table, decay, beam step and the serial divider for L.
+     - Distribution table, decay, beam test against per-entry thresholds,
+       beam step and the serial divider for L.
    * - ``insert_unit``
      - clk
-     - Hash ways with forwarding, merge, bin tables, push, replacement and
-       victim maintenance.
+     - Hash ways with forwarding, the one-cycle insertion decision (merge,
+       push, replacement), bin tables and victim maintenance.
    * - ``token_store``
      - clk
      - Four token macros with the bank role multiplexers and the read port for
        ``token_reader``.
    * - ``wlr_unit``
      - clk
-     - Record macro, allocation, liveness and pending bits, host readout.
+     - Record macro, allocation, liveness and pending bits, the union-live
+       count, host readout.
 
 Every macro stands behind a wrapper (``bagley_sram_1024x64``,
 ``bagley_sram_512x16``, ``bagley_sram_2p_1024x32``) that ties A_DLY and B_DLY to
@@ -200,10 +206,39 @@ current bank, which is read, and the other is the next bank, which is written.
 The roles change at every frame end. The score banks alternate in the same way
 between the host and the engine.
 
-The core has one parameter, ``DIST_ENTRIES`` (default 32, legal 16 to 64),
-which sets the size of the distribution table at about 200 cells an entry. It is
-fixed within its range after the first synthesis to bring the cell count nearest
-33,000. No other parameter is overridden.
+The core has one parameter, ``DIST_ENTRIES`` (legal 16 to 64), which sets the
+size of the distribution table. It is set to 16, the size that came nearest
+the plan's estimate in the first synthesis of the whole RTL. That synthesis
+gave the counts below, about 255 to 265 cells an entry. No other parameter is
+overridden.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - DIST_ENTRIES
+     - Cells, first synthesis
+     - Note
+   * - 16
+     - 54,263
+     - chosen
+   * - 32
+     - 58,338
+     - former default
+   * - 64
+     - 66,834
+     -
+
+The final RTL synthesizes to 51,551 cells, 9,767 of them registers. This is well
+above the plan's estimate of about 33,000 cells, and no table size can close the
+gap. The excess lies mainly in state held in registers:
+
+* 3,072 registers of word-link state, which are the live map of each token bank
+  and the pending map, 1,024 bits each, with their set, clear and search logic,
+* both bin tables, the next and the current one, each with an 11-bit head and a
+  12-bit count for each of the 32 bins (1,472 registers),
+* the frame counters, nine counting and nine latched at the swap, and the arc
+  counters, 32 bits each.
 
 
 Front end
@@ -220,9 +255,10 @@ other cycle at most. The reader subtracts the base of the frame from each token
 cost. In frame 0 it issues the start token (section Frames) instead of reading
 the bank.
 
-``arc_fetch`` keeps a node queue of at least three tokens and an arc buffer of
-at least four arcs. The cache serves one access per clock, and each access reads
-the tag of its line in the same cycle from the single-port tag macro.
+``arc_fetch`` keeps a node queue of three tokens and an arc buffer of five
+arcs. A token stays in the node queue until its last pair access is made. The
+cache serves one access per clock, and each access reads the tag of its line in
+the same cycle from the single-port tag macro.
 
 * A node access reads one data bank, the one selected by bit 0 of the node
   address.
@@ -231,11 +267,23 @@ the tag of its line in the same cycle from the single-port tag macro.
   list starts at an even address, so a pair never spans two lines. For an odd
   arc count the second word of the last pair is discarded.
 
-Arbitration is decided every cycle. A pair access for the oldest node with pairs
-left is made when the arc buffer has room for the pair. Otherwise a node access
-is made for the next queued token. Node accesses therefore run ahead of the pair
-accesses, and the pair accesses of one token follow those of the token before it
-with no empty slot.
+Arbitration is decided every cycle between two candidates.
+
+* The pair candidate is the next pair of the oldest token whose node word has
+  arrived. A node word that arrives in this cycle for the oldest token counts,
+  so that token's first pair access goes in the cycle its node word arrives. A
+  pair access is made only when the arc buffer has room for its arcs, and the
+  slots are reserved when it is made.
+* The node candidate is the node access of the next token, from the node queue
+  or directly from ``token_reader``. It is wanted while fewer than two tokens
+  have had their node access and still have pairs to make.
+
+The first pair of a token goes ahead of a node access. A later pair yields to a
+wanted node access, which therefore takes the next free slot. The node words of
+later tokens are thus at hand when a token's last pair is made, and the pair
+accesses of one token follow those of the token before it with no empty slot.
+When the arc buffer is empty, the first arc of an arriving pair passes to the
+back end in the cycle the pair arrives, and the buffer keeps the other one.
 
 A miss, on a node or a pair access, stops the front end in order. The arcs
 already in the buffer still drain to the back end. ``cache_ctrl`` requests the
@@ -249,26 +297,39 @@ and after ENGINE_RESET.
 Back end
 ========
 
-The back end takes one arc per clock (``arc_valid`` and ``arc_ready``). For
-each arc it reads the senone score from the held score bank and both hash ways
-at the successor's set, computes the successor cost, makes the beam test, the
-tag compare and the merge, push or replacement decision, and writes the next
-token bank, the hash write ports and the bin registers. Decisions of the two
-successors ahead of an arc are forwarded to it (entries written, entries
-invalidated by replacement, merges with their new key), so the back end produces
-exactly the results of the sequential rules in section Search rules.
+The back end takes one arc per clock (``arc_valid`` and ``arc_ready``). At the
+edge that completes the handshake, the senone score is read from the held score
+bank and both hash ways are read at the successor's set, while ``datapath``
+registers the token cost plus the arc weight. One cycle later the score and both
+ways are registered, and the insertion is decided in the cycle that follows, the
+decision cycle. In that cycle ``datapath`` adds the score, ``threshold_unit``
+makes the beam test and updates the table, and ``insert_unit`` compares the tags
+of both ways, chooses merge, push or replacement, allocates the record slot and
+updates the bin registers. The next token bank and the hash write ports are
+written at the end of the decision cycle, two edges after the arc's handshake.
+
+Hash writes of the two successors ahead of an arc (entries written, entries
+invalidated by replacement, merges with their new key) are folded into its copy
+of the two ways by forwarding registers during the two cycles before its
+decision, so the back end produces exactly the results of the sequential rules
+in section Search rules.
 
 The back end stops in order when a victim must be fetched or moved and when a
-record allocation waits for the host to drain a slot. While it is stopped
-``arc_ready`` is low, the arc buffer fills and the front end stops behind it.
+record allocation waits for the host to drain a slot. A successor that is not
+taken in its decision cycle waits in the ``datapath`` queue, which holds the
+three successors that can still be on their way, and ``insert_unit`` keeps a
+copy of their hash ways that follows every later write. ``arc_ready`` is
+registered and is low while three successors are outstanding, so the arc buffer
+fills and the front end stops behind it.
 
 
 Pipeline
 ========
 
-The hit schedule below runs from the token-store read to the successor write. An
-edge is a rising clk edge. A successor is written nine cycles after its token
-was read when nothing waits in a queue.
+The hit schedule below runs from the token-store read to the successor write.
+An edge is a rising clk edge. The schedule holds whenever every access hits and
+no queue holds earlier work, for the first token of a frame, the last token of
+a bin and a lone token alike.
 
 .. list-table::
    :header-rows: 1
@@ -277,41 +338,46 @@ was read when nothing waits in a queue.
    * - Edge
      - Work
    * - 0
-     - Token index registered and presented to the current bank.
+     - Token index ready in ``token_reader`` and presented to the current bank.
    * - 1
      - Token store read.
    * - 2
-     - Token registered, base subtracted, node address presented to a data
-       bank and the tag macro.
+     - Token word registered after the macro. Base subtracted, node address
+       presented to a data bank and the tag macro.
    * - 3
-     - Node access. Node word and tag read.
+     - Node access. Node word and tag read. The token enters the node queue.
    * - 4
-     - Node word and tag registered, tag test.
+     - Node word and tag registered, tag test. The node word passes the node
+       queue to the arbiter, which presents the token's first pair access.
    * - 5
-     - Node queue entry written (first arc address, arc count, cost, word
-       link). The arbiter can choose its first pair access.
+     - Pair access. Two arcs and the tag read. The node word enters the node
+       queue.
    * - 6
-     - Pair access. Two arcs and the tag read.
+     - Arcs and tag registered, tag test. The arc buffer is empty, so the first
+       arc is offered to the back end. Cost plus weight, score address and hash
+       set presented to the score bank and both hash ways.
    * - 7
-     - Arcs and tag registered, tag test, arcs into the arc buffer. The first
-       arc is issued: cost plus weight, score address and hash set presented
-       to the score bank and both hash ways.
+     - Handshake of the first arc. Score and both hash ways read. The pair is
+       written to the arc buffer, and the first arc leaves it.
    * - 8
-     - Score and both hash ways read.
+     - Score and hash ways registered. Decision cycle: score added, beam test,
+       tag compare in both ways with forwarding, action, record slot, bin
+       push, replacement and best. Write data presented to the next bank and
+       the hash write ports.
    * - 9
-     - Score and hash entries registered. New cost, beam test, tag compare in
-       both ways, forwarding, merge decision, bin push and replacement choice.
-       Write data presented to the next bank and the hash write ports.
-   * - 10
-     - Successor written.
+     - Successor written, bin registers updated.
+
+The successor is written at edge 9, eight cycles after the token-store read.
+A hit's expansion may take at most nine cycles from the token-store read to the
+successor write.
 
 A token of *k* arcs needs one node access and ceil(*k*/2) pair accesses, and
-the back end takes *k* cycles for its arcs. Node accesses of later tokens fill
-the cycles in which the arc buffer is full, so tokens of two or more arcs
-(three-arc tokens included) expand at one arc per clock on hits. A token of one
-arc takes two cycles. The sustained all-hit rate, counted as ARC_SUM over
-ARC_CYCLES, must be at least 990 arcs per 1,000 cycles for frames of tokens of
-two or more arcs.
+the back end takes *k* cycles for its arcs. For two or more arcs the accesses
+take no more cycles than the arcs, and the node access of the next token is made
+while the current token's arcs drain, so tokens of two or more arcs (three-arc
+tokens included) expand at one arc per clock on hits. A token of one arc takes
+two cycles. The sustained all-hit rate, counted as ARC_SUM over ARC_CYCLES, must
+be at least 990 arcs per 1,000 cycles for frames of tokens of two or more arcs.
 
 
 Word formats
@@ -481,6 +547,11 @@ successor:
    share < L and idx < N - 1, idx rises by one.
 6. A successor that did not pass is counted in PRUNED and goes no further.
 
+The unit makes step 2 as c < ceil((idx + 1) * 2^s / N), which holds exactly
+when q <= idx. The threshold depends only on idx and *s*, so the unit takes it
+from a table of per-entry thresholds selected by the index and shift registers
+and compares it with the cost.
+
 The estimate of next-frame tokens is A * share / 2^16, and L is the share at
 which that estimate equals the 2,048 tokens of a bank, so the beam narrows while
 the estimate is above the capacity and widens while it is below.
@@ -583,9 +654,12 @@ Word-link records
 
 The record macro has 1,024 slots. Each slot has a pending bit (written and not
 yet drained by the host) and a live bit for each token bank (tokens of that bank
-may link it). A counter keeps the number of slots live in either bank. Live bits
-are only set during a frame and only cleared at the swap, so they may cover
-tokens that were later merged over or replaced.
+may link it). The three maps are register vectors. A counter keeps the number
+of slots live in either bank. It rises in the cycle in which a slot first
+becomes live in either bank, and at the swap it takes the count of the map that
+becomes the current one, so the all-live test reads a single flop. Live bits are
+only set during a frame and only cleared at the swap, so they may cover tokens
+that were later merged over or replaced.
 
 The allocation pointer wp is 0 after RST_N and ENGINE_RESET. When every slot is
 live in either bank, the successor is dropped as described above. Otherwise the
@@ -704,7 +778,9 @@ lockup latch (``sg13g2_dllrq_1``) is placed at every change of domain.
 Falling-edge flops (the MISO launch flop) stand at the head of their chain. The
 clock gates take SCAN_EN as their test enable, so every gated clock runs during
 shift. ``bagley_reset_sync`` passes RST_N straight through in TEST_MODE, so the
-reset is controlled from the pin. During shift RST_N must be high and CS_N low,
+reset is controlled from the pin. The bypass is a kit mux (``sg13g2_mux2_2``)
+after the two synchronizer flops, so that synthesis cannot merge RST_N into the
+reset logic behind the synchronizer. During shift RST_N must be high and CS_N low,
 which keeps the asynchronous clears inactive.
 
 The macros are not in the chains. Their read data flops are.
@@ -745,14 +821,19 @@ LEF sizes.
      - 12
      - 2,949,159
 
-With about 0.70 mm2 of standard cells the core area is
-(2.949 + 0.70) / 0.52 + 0.09 = 7.108 mm2, where 0.09 mm2 is the keep-out, and
-the core is 2.666 mm on a side. The cell area is an estimate until synthesis,
-and the side is recomputed from the synthesized netlist with the same formula
-(each 0.1 mm2 of cells adds about 36 um to the side). The die adds on each side
-about 140 um for the core ring and the pad connections and the 180 um depth of
-the pads, which gives about 3.31 mm. Between the corner cells each side is
-2.95 mm long and holds 18 pads of 80 um, with fillers between them.
+The synthesized netlist holds 997,196 um2 of standard cells, with every flop
+counted at the size of its scan flop. The core is sized for that area plus 6%
+for the buffers and repair cells added in placement, 1,057,028 um2, so the core
+area is (2.949 + 1.057) / 0.52 + 0.09 = 7.794 mm2, where 0.09 mm2 is the
+keep-out. Its side of 2,791.8 um is rounded to the grid common to the cell sites
+and rows (30.24 um), which gives a core of 2,782.08 um square at 52.37%
+utilization.
+
+The core lies 362.88 um inside the die edge on each side. The pads stand 140 um
+inside the edge and are 180 um deep, and the rest, rounded up to the grid, holds
+the core ring and the pad connections. The die is 3,507.84 um square. Between
+the corner cells each side is 2,867.84 um long and holds 18 pads of 80 um, with
+fillers between them.
 
 The process monitor keep-out is 300 x 300 um in the core's northeast corner. It
 holds no cell, macro, wire or grid strap below TopMetal1.
@@ -804,8 +885,8 @@ pads and the cache, the SPI and score logic beside the east pads, and the reset
 and test logic beside the north pads. The channels between outer and inner rows
 hold the read data flops of the outer macros.
 
-The four rows take 2 x 336.46 + 2 x 385.37 = 1,444 um of the 2,666 um core
-height, which leaves about 1,220 um for the band and the two channels. Over a
+The four rows take 2 x 336.46 + 2 x 385.37 = 1,444 um of the 2,782 um core
+height, which leaves about 1,340 um for the band and the two channels. Over a
 macro only Metal5 (horizontal) is free for signals, so no wire crosses a macro
 row from north to south. The inner rows are 784.48 + 685.49 + 784.48 = 2,254 um
 wide and leave two vertical channels of 60 to 80 um between their macros, below
@@ -849,7 +930,7 @@ keep-out.
      - 0.13 ns of the insertion
 
 CK_OUT is clk inverted by ``bagley_clock_invert`` (the kit's ``sg13g2_inv_4``),
-fed from a tap of the clk tree whose insertion matches that of the CMD flops.
+which hangs on the clock net of the CMD flops, so its insertion is theirs.
 CMD is launched on the rising edge of clk, so the rising edge of CK_OUT falls in
 the middle of the CMD window. CMD and CK_OUT use the same pad at the same load,
 so the pad delays cancel except for the 0.2 ns between the pad's rising and
@@ -858,6 +939,29 @@ inverter is lost from the CMD setup margin.
 
 The test clock muxes take clk from taps near the rck, sck and sclk logic
 (section Scan and test).
+
+Each SRAM clock pin has a buffer of its own, placed so that the pin is clocked
+ahead of the flops. After the clock tree the schedule is as below. The figures
+are estimates on placement wires, before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - After the clock tree, placement wires
+     - Value
+   * - Flop clock arrival, slow / fast
+     - 3.215 to 3.372 ns / 1.317 to 1.423 ns
+   * - SRAM clock pin arrival, slow
+     - 2.913 to 3.085 ns
+   * - Spread of arrival (skew), slow / fast
+     - 0.458 ns / 0.194 ns
+   * - Hold delay cells
+     - 225, 0.32% of standard-cell area
+   * - Worst setup slack, slow
+     - +0.636 ns
+   * - Worst hold slack, slow / fast
+     - +0.154 ns / +0.041 ns
 
 
 Margins
@@ -908,11 +1012,13 @@ launching flop's clock-to-output is 0.31 ns at slow after derating. A path with
 no logic, with the macro clocked 0.3 ns early, therefore has a hold slack of
 0.31 + 0.3 - 0.99 - 0.05 = -0.43 ns on data and -0.29 ns on address at the slow
 corner, and about 0.04 ns at the fast corner. No schedule within the 0.6 ns
-spread covers that, so one delay cell (``sg13g2_dlygate4sd3_1``, 16.33 um2,
-0.60 ns at slow and 0.28 ns at fast after derating) is planned on every macro
-address, data and enable input, which brings the data slack to +0.17 ns at slow.
-A launching flop at the early end of the spread loses the pre-skew, and those
-pins get a second cell.
+spread covers that, so a macro input whose path lacks that much delay gets a
+delay cell (``sg13g2_dlygate4sd3_1``, 16.33 um2, 0.60 ns at slow and 0.28 ns at
+fast after derating), which brings the data slack to +0.17 ns at slow. A
+launching flop at the early end of the spread loses the pre-skew, and such a pin
+can need a second cell. Hold is repaired after the clock tree only where a path
+needs it, and the repair added 225 cells (section Clock tree). A cell on every
+macro address, data and enable input bounds the count.
 
 .. list-table::
    :header-rows: 1
@@ -939,10 +1045,10 @@ pins get a second cell.
      -
      - 833
 
-833 cells take 13,600 um2, 1.9% of 0.7 mm2 of cells, against the limit of hold
-cells under 8% of standard-cell area (about 3,400 cells). The token store masks
-add at most 256 pins (2.5% in all), and a second cell on every pin would still
-stay under 4%. The other bit masks are tied.
+833 cells take 13,600 um2, 1.4% of the 997,196 um2 of synthesized cells,
+against the limit of hold cells under 8% of standard-cell area (about 4,900
+cells). The token store masks add at most 256 pins (1.8% in all), and a second
+cell on every pin would still stay under 4%. The other bit masks are tied.
 
 Pads
 ----

@@ -135,12 +135,11 @@ the margin is 5.0 - 1.0 - 0.05 + 0.15 - (1.92 - 1.39) - 0.74 = 2.8 ns. Both marg
 CLK_IN duty cycle of 50%. A shorter high phase moves the CK_OUT edge earlier and takes the same
 amount from the setup margin.
 
-The figures also assume that the inverter is clocked at the same insertion as the CMD flops. In
-the netlist the inverter takes clk straight from the CLK_IN pad, ahead of the tree, so every
-nanosecond of tree insertion at the CMD flops comes off the setup margin and is added to the
-hold margin. With the CMD flops at a typical 2.5 ns of insertion the setup margin would be
-negative. The inverter must therefore be fed from a tap of the clk tree that matches the CMD
-flops, or the CMD flops must sit on an early branch of the tree.
+The figures also assume that the inverter is clocked at the same insertion as the CMD flops.
+Every nanosecond of tree insertion by which the CMD flops trail the inverter comes off the setup
+margin and is added to the hold margin, and with the inverter ahead of the tree and the CMD flops
+at a typical 2.5 ns of insertion the setup margin would be negative. The clock tree therefore
+hangs the inverter on the clock net of the CMD flops, so that both see the same insertion.
 
 SRAM figures
 ------------
