@@ -68,15 +68,17 @@ set master [$db findMaster $trunk_buffer]
 set net $clock_net
 set index 0
 set trunk_cells {}
+set trunk_nets [list [$clock_net getName]]
 foreach {x y} $points {
     set buffer [odb::dbInst_create $block $master "clock_trunk_$index"]
     $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_trunk_$index"]
+    set net [odb::dbNet_create $block "clock_trunk_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lappend trunk_cells "clock_trunk_$index"
+    lappend trunk_nets "clock_trunk_net_$index"
     incr index
 }
 foreach iterm $loads {
@@ -89,7 +91,7 @@ puts [format "cts: trunk of %d %s over %.0f um, ending at (%.0f, %.0f) um" $inde
     [tcl::mathop::+ {*}[lmap {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {expr {abs($x2 - $x1) + abs($y2 - $y1)}}]] \
     $centre_x $band_y]
 set_dont_touch [get_cells $trunk_cells]
-set_dont_touch [get_nets [concat [list [$clock_net getName]] [lrange $trunk_cells 0 end-1]]]
+set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 
 # the layout tool's own limits on the tree come from CTS_OPTIONS
 clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
@@ -154,7 +156,7 @@ foreach pin $sram_pins {
         lappend branch $net
     }
     set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_$index"]
-    set feed [odb::dbNet_create $block "sram_clock_$index"]
+    set feed [odb::dbNet_create $block "sram_clock_net_$index"]
     $feed setSigType CLOCK
     $iterm disconnect
     $iterm connect $feed

@@ -12,7 +12,7 @@ export FLOW_BUILD FLOW_THREADS FLOW_SDC
 CONSTRAINTS = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl tools/tools.mk
 
-.PHONY: synth floorplan place cts check-floorplan check-floorplan-flipped early FORCE
+.PHONY: synth floorplan place cts route eco final gds clock-report check-clock check-clock-tight handoff check-floorplan check-floorplan-flipped early FORCE
 .DELETE_ON_ERROR:
 synth: $(FLOW_BUILD)/synth/bagley_chip.v
 floorplan: $(FLOW_BUILD)/floorplan/bagley_chip.odb
@@ -71,6 +71,111 @@ $(FLOW_BUILD)/cts/inputs.md5: $(FLOW_BUILD)/place/bagley_chip.odb FORCE
 $(FLOW_BUILD)/cts/bagley_chip.odb: $(FLOW_BUILD)/cts/inputs.md5
 	CTS_OPTIONS="$(CTS_OPTIONS)" $(call layout,flow/cts.tcl,$(@D)/cts.log)
 	@grep -E '^cts:' $(@D)/cts.log
+
+# global and detailed routing
+route: $(FLOW_BUILD)/route/bagley_chip.odb
+
+$(FLOW_BUILD)/route/inputs.md5: $(FLOW_BUILD)/cts/bagley_chip.odb FORCE
+	$(call inputs_digest,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/route.tcl)
+
+$(FLOW_BUILD)/route/bagley_chip.odb: $(FLOW_BUILD)/route/inputs.md5
+	$(call layout,flow/route.tcl,$(@D)/route.log) || { grep -E '^route:|^Error|ERROR' $(@D)/route.log; exit 1; }
+	@grep -E '^route:' $(@D)/route.log
+
+$(FLOW_BUILD)/route/bagley_chip.def $(FLOW_BUILD)/route/bagley_chip.v: $(FLOW_BUILD)/route/bagley_chip.odb ;
+
+# engineering change on the routed design, for the last timing and electrical misses of a mode
+ECO_SDC ?= constraints/bagley_shift.sdc
+eco: $(FLOW_BUILD)/eco/bagley_chip.odb
+
+$(FLOW_BUILD)/eco/inputs.md5: $(FLOW_BUILD)/route/bagley_chip.odb FORCE
+	$(call inputs_digest,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/eco.tcl)
+
+$(FLOW_BUILD)/eco/bagley_chip.odb: $(FLOW_BUILD)/eco/inputs.md5
+	mkdir -p $(@D)
+	ECO_SDC=$(ECO_SDC) $(call layout,flow/eco.tcl,$(@D)/eco.log) || { grep -E '^eco:|^Error|ERROR' $(@D)/eco.log; exit 1; }
+	@grep -E '^eco:' $(@D)/eco.log
+
+# final database, from the change or, with FINAL_STAGE=route, from the router
+FINAL_STAGE ?= eco
+FINAL = $(FLOW_BUILD)/final
+final: $(FINAL)/bagley_chip.odb $(FINAL)/bagley_chip.png
+
+$(FINAL)/bagley_chip.odb: $(FLOW_BUILD)/$(FINAL_STAGE)/bagley_chip.odb
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/$(FINAL_STAGE)/bagley_chip.def $(FLOW_BUILD)/$(FINAL_STAGE)/bagley_chip.v $(@D)/
+	cp $< $@
+
+$(FINAL)/bagley_chip.def $(FINAL)/bagley_chip.v: $(FINAL)/bagley_chip.odb ;
+
+$(FINAL)/bagley_chip.png: $(FINAL)/bagley_chip.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/bagley_chip.def PICTURE_FILE=$@ \
+	    $(OPENROAD) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# GDS: the routed DEF with the kit's cells, pads and memories, the kit's seal ring, then fill. The
+# kit's fill script had not finished the metals of this die after 15 minutes, so the fill is our own.
+KLAYOUT ?= klayout
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/$(1)
+gds: $(FINAL)/bagley_chip.gds
+
+$(FINAL)/bagley_chip.gds: $(FINAL)/bagley_chip.odb flow/gds_merge.py flow/gds_fill.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FINAL)/bagley_chip.def -rd top_name=bagley_chip \
+	    -rd output=$(FINAL)/merged.gds > $(FINAL)/gds.log 2>&1
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { print $$7 / units }' $(FINAL)/bagley_chip.def); \
+	    $(call kit_klayout,sealring.py) -rd width=$$die -rd height=$$die -rd input=$(FINAL)/merged.gds \
+	    -rd output=$(FINAL)/sealed.gds >> $(FINAL)/gds.log 2>&1
+	$(KLAYOUT) -zz -r flow/gds_fill.py -rd input_file=$(FINAL)/sealed.gds -rd def_file=$(FINAL)/bagley_chip.def \
+	    -rd output_file=$(FINAL)/filled.gds >> $(FINAL)/gds.log 2>&1
+	mv $(FINAL)/filled.gds $@
+	rm $(FINAL)/merged.gds $(FINAL)/sealed.gds
+	@grep -E '^(gds|fill):' $(FINAL)/gds.log
+
+# the report of memory clock pins and their flops, and the clock targets
+CLOCK_REPORT = $(FINAL)/clock_report.txt
+clock-report: $(CLOCK_REPORT)
+
+$(CLOCK_REPORT): $(FINAL)/bagley_chip.odb flow/clock_report.tcl
+	CLOCK_REPORT=$@ $(call layout,flow/clock_report.tcl,$(FINAL)/clock_report.log) \
+	    || { grep -E '^Error' $(FINAL)/clock_report.log; exit 1; }
+
+check-clock: $(FINAL)/bagley_chip.odb
+	CHECK_ODB=$< $(call layout,tests/check_clock.tcl,$(FINAL)/check_clock.log) \
+	    || { grep -E ' (pass|FAIL) |^Error' $(FINAL)/check_clock.log; exit 1; }
+	@grep -E ' (pass|FAIL) ' $(FINAL)/check_clock.log
+
+# the same check must fail with an insertion limit below what the tree reaches
+check-clock-tight: $(FINAL)/bagley_chip.odb
+	@if CHECK_ODB=$< CHECK_INSERTION=2.0 $(call layout,tests/check_clock.tcl,$(FINAL)/check_clock_tight.log); then \
+	    echo "the check passed an insertion over its limit"; exit 1; fi
+	@grep -E 'insertion +FAIL  slow corner' $(FINAL)/check_clock_tight.log
+
+# hand-off views
+HANDOFF ?= build/handoff
+handoff: $(HANDOFF)/bagley_chip.gds $(HANDOFF)/bagley_chip.lef $(HANDOFF)/pads.txt $(HANDOFF)/clock_report.txt \
+    $(foreach corner,slow typical fast,$(HANDOFF)/bagley_chip_$(corner).lib)
+
+$(HANDOFF)/bagley_chip.gds: $(FINAL)/bagley_chip.gds $(FINAL)/bagley_chip.v $(CONSTRAINTS)
+	mkdir -p $(@D)
+	cp $(FINAL)/bagley_chip.v $(CONSTRAINTS) $(@D)/
+	cp $< $@
+
+$(HANDOFF)/clock_report.txt: $(CLOCK_REPORT)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pads.txt: $(FINAL)/bagley_chip.def flow/pad_list.py
+	mkdir -p $(@D)
+	python3 flow/pad_list.py $< > $@
+
+# each corner's timing view in a session of its own, since with several corners loaded a view takes
+# the slow corner's delays; the slow session also writes the abstract
+$(HANDOFF)/bagley_chip_%.lib: $(FINAL)/bagley_chip.odb flow/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* HANDOFF=$(HANDOFF) $(call layout,flow/views.tcl,$(HANDOFF)/views_$*.log) \
+	    || { grep -E '^Error' $(HANDOFF)/views_$*.log; exit 1; }
+
+$(HANDOFF)/bagley_chip.lef: $(HANDOFF)/bagley_chip_slow.lib ;
 
 # the placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place/bagley_chip.odb

@@ -16,7 +16,9 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_
 add_pdn_stripe -grid core_grid -layer Metal5 -width 2.0 -pitch 45.36 -spacing 16.9 -offset 6.56 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 40.0 -offset 10.0 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 3.0 -pitch 40.0 -offset 10.0 -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5}
+# A strap joins its rail through short via arrays. One array along the whole overlap would be a wall
+# on Metal2 to Metal4 every 22.7 um that no vertical wire could cross.
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 8
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
@@ -48,6 +50,43 @@ proc feed_box {net layer x1 y1 x2 y2} {
         [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] STRIPE
 }
 
+# The ring's own connections run into the supply buses of every pad, also into those of a pad of the
+# other net. A feed that would cross one on its layer takes its place, and that connection (a wire
+# and its vias, outside the core) is removed, since the bus has a connection at every other pad.
+proc box_layers {box} {
+    if {![$box isVia]} {
+        return [[$box getTechLayer] getName]
+    }
+    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+set outer_shapes {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMax] < [$core xMin] || [$box xMin] > [$core xMax] || [$box yMax] < [$core yMin] || [$box yMin] > [$core yMax]} {
+                lappend outer_shapes [list $name [box_layers $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box]
+            }
+        }
+    }
+}
+proc clear_way {net layer x1 y1 x2 y2} {
+    set kept {}
+    set removed 0
+    foreach shape $::outer_shapes {
+        lassign $shape name layers xmin ymin xmax ymax box
+        if {$name ne [$net getName] && $layer in $layers && [$box getWireShapeType] ne "RING"
+            && $xmin < max($x1, $x2) && $xmax > min($x1, $x2) && $ymin < max($y1, $y2) && $ymax > min($y1, $y2)} {
+            odb::dbSBox_destroy $box
+            incr removed
+        } else {
+            lappend kept $shape
+        }
+    }
+    set ::outer_shapes $kept
+    return $removed
+}
+
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
         sg13g2_IOPadVdd { set net [$block findNet VDD] ; set pin vdd }
@@ -65,6 +104,22 @@ foreach inst [$block getInsts] {
         set side west
     }
     dict set fed [$inst getName] 0
+
+    # Where the ring's own connection already reaches into the pad, a feed would stack a second via
+    # column onto its via array.
+    set joined 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [$box xMin] >= [$pad xMin] && [$box xMax] <= [$pad xMax]
+                && [$box yMin] >= [$pad yMin] && [$box yMax] <= [$pad yMax]} {
+                set joined 1
+            }
+        }
+    }
+    if {$joined} {
+        dict incr fed [$inst getName]
+        continue
+    }
     set vertical [expr {$side in {north south}}]
     set middle_of_core [expr {$vertical ? [$core yCenter] : [$core xCenter]}]
 
@@ -96,8 +151,9 @@ foreach inst [$block getInsts] {
             }
         }
         set start [expr {$inward > 0 ? [$loop yMin] : [$loop yMax]}]
-        feed_box $net [$tech findLayer TopMetal2] [expr {$along_start + $low}] $start \
-            [expr {$along_start + $high}] [expr {$edge + $inward * $far}]
+        set feed [list [expr {$along_start + $low}] $start [expr {$along_start + $high}] [expr {$edge + $inward * $far}]]
+        clear_way $net TopMetal2 {*}$feed
+        feed_box $net [$tech findLayer TopMetal2] {*}$feed
         dict incr fed [$inst getName]
         continue
     }
@@ -122,10 +178,12 @@ foreach inst [$block getInsts] {
             }
             set tip [expr {$edge + $inward * $far}]
             if {$vertical} {
-                feed_box $net [$tech findLayer $layer] $across_low $strap_end $across_high $tip
+                set feed [list $across_low $strap_end $across_high $tip]
             } else {
-                feed_box $net [$tech findLayer $layer] $strap_end $across_low $tip $across_high
+                set feed [list $strap_end $across_low $tip $across_high]
             }
+            clear_way $net $layer {*}$feed
+            feed_box $net [$tech findLayer $layer] {*}$feed
             if {$bus_layer ne $layer} {
                 set vias [odb::dbSWire_create $net ROUTED]
                 set middle [expr {($across_low + $across_high) / 2}]

@@ -1,6 +1,7 @@
 set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # sign-off reads the flow platform's technology LEF, whose via rules the written DEF must name
 set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set macro_cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set design_top bagley_chip
 
@@ -55,6 +56,12 @@ set place_density 0.60
 
 # routing, capacity kept back on each layer
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_hold_margin 0.05
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# fill cells only, since the decap cells break rule M1.b
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600
 
 # clock tree: a trunk from the CLK_IN pad past the keep-out to the middle of the band
 set trunk_buffer sg13g2_buf_16
