@@ -71,17 +71,17 @@
     "timescale": "1ns/1ps",
     "seconds": 30,
     "plusargs": [
-      "+case=workload",
-      "+case=three_arc",
+      "+case=workload +dq_gaps=25 +rck_phase=5",
+      "+case=three_arc +dq_gaps=40 +gap_seed=3 +dq_jitter +sck_phase=5",
       "+case=full_bank",
-      "+case=alias_bignode",
+      "+case=alias_bignode +dq_gaps=15 +dq_jitter",
       "+test=records +case=records",
-      "+case=long_costs",
-      "+test=reset_rst +case=basic",
-      "+test=reset_engine +case=basic",
-      "+test=reset_score +case=basic",
-      "+test=spi +case=basic",
-      "+test=score_port +case=basic"
+      "+case=long_costs +dq_gaps=50 +gap_seed=7 +dq_jitter +rck_phase=5 +sck_phase=5",
+      "+test=reset_rst +case=three_arc +dq_gaps=25 +dq_jitter +sck_phase=5",
+      "+test=reset_engine +case=basic +dq_gaps=30 +rck_phase=5",
+      "+test=reset_score +case=basic +sck_phase=15",
+      "+test=spi +case=basic +dq_gaps=10 +rck_phase=7.5",
+      "+test=score_port +case=basic +sd_jitter +dq_jitter"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,6 +15,15 @@ module bagley_memory (
     integer    latency = 0;
     reg        stray_enable = 1'b0;
 
+    // return timing, fixed for a run by plusargs
+    integer    gap_percent = 0;
+    integer    gap_seed = 0;
+    reg        dq_jitter = 1'b0;
+    integer    gap_left = 0;
+    integer    gap_beat = -1;
+    integer    gaps = 0;
+    real       dq_delay;
+
     integer    command_beats = 0;
     reg [23:0] command_field = 24'd0;
     reg [21:0] line = 22'd0;
@@ -31,7 +40,25 @@ module bagley_memory (
     initial begin
         dq_valid = 1'b0;
         dq = 16'd0;
+        if (!$value$plusargs("dq_gaps=%d", gap_percent))
+            gap_percent = 0;
+        if (!$value$plusargs("gap_seed=%d", gap_seed))
+            gap_seed = 0;
+        dq_jitter = $test$plusargs("dq_jitter");
     end
+
+    // a gap depends only on the line, the beat and the seed, so a repeated request sequence
+    // returns with the same timing
+    function automatic integer gap_length(input [21:0] address, input integer beat);
+        reg [31:0] hash;
+        begin
+            hash = {10'd0, address} * 32'h9E3779B1 + beat * 32'h85EBCA77 + gap_seed * 32'hC2B2AE3D;
+            hash = hash ^ (hash >> 15);
+            hash = hash * 32'h2C1B3C6D;
+            hash = hash ^ (hash >> 13);
+            gap_length = (hash[15:8] % 100) < gap_percent ? 1 + hash[2:0] : 0;
+        end
+    endfunction
 
     task automatic load(input string path);
         $readmemh(path, words);
@@ -49,6 +76,8 @@ module bagley_memory (
         owed = 1'b0;
         wait_count = 0;
         beats_sent = 0;
+        gap_left = 0;
+        gap_beat = -1;
         dq_valid = 1'b0;
     end
 
@@ -67,6 +96,8 @@ module bagley_memory (
                     owed = 1'b1;
                     wait_count = latency;
                     beats_sent = 0;
+                    gap_left = 0;
+                    gap_beat = -1;
                     requests = requests + 1;
                     command_beats = 0;
                 end
@@ -90,6 +121,13 @@ module bagley_memory (
         if (rst_n && owed) begin
             if (wait_count > 0) begin
                 wait_count = wait_count - 1;
+            end else if (beats_sent > 0 && gap_beat != beats_sent && gap_length(line, beats_sent) > 0) begin
+                // DQ_VALID low for a stretch inside the line
+                gap_beat = beats_sent;
+                gap_left = gap_length(line, beats_sent) - 1;
+                gaps = gaps + 1;
+            end else if (gap_left > 0) begin
+                gap_left = gap_left - 1;
             end else begin
                 word = words[{8'd0, line, 2'(beats_sent / 4)}];
                 next_valid = 1'b1;
@@ -101,8 +139,9 @@ module bagley_memory (
         end else if (rst_n && stray_enable && command_beats == 0 && ($urandom % 3) == 0) begin
             next_valid = 1'b1;
         end
-        // DQ changes 2.5 ns after RCK rises
-        #2.5;
+        // DQ changes 2.5 ns after RCK rises, or anywhere in 1.0..4.5 ns per beat
+        dq_delay = dq_jitter ? 1.0 + ($urandom % 36) / 10.0 : 2.5;
+        #(dq_delay);
         if (rst_n) begin
             dq_valid = next_valid;
             dq = next_data;

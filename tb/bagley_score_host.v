@@ -15,14 +15,21 @@ module bagley_score_host (
     reg     hold_start = 1'b0;
     reg     busy = 1'b0;
     integer gap_every = 97;
+    integer lead_idle = 0;
     integer beats_sent = 0;
     real    done_time = 0.0;
+    real    sck_phase = 0.0;
+    reg     sd_jitter = 1'b0;
+    real    sd_delay;
 
     initial begin
         sck = 1'b0;
         sd = 4'd0;
         sd_valid = 1'b0;
         sd_start = 1'b0;
+        sd_jitter = $test$plusargs("sd_jitter");
+        if ($value$plusargs("sck_phase=%f", sck_phase) && sck_phase > 0.0)
+            #(sck_phase);
         forever #10 sck = ~sck;
     end
 
@@ -30,10 +37,11 @@ module bagley_score_host (
         $readmemh(path, scores);
     endtask
 
-    // one SCK cycle; inputs change 5 ns after the rising edge, on a clk edge
+    // one SCK cycle; inputs change 5 ns after the rising edge, or anywhere in 2..9 ns per beat
     task automatic drive(input reg valid, input reg start, input reg [3:0] nibble);
         @(posedge sck);
-        #5;
+        sd_delay = sd_jitter ? 2.0 + ($urandom % 71) / 10.0 : 5.0;
+        #(sd_delay);
         sd_valid = valid;
         sd_start = start;
         sd = valid ? nibble : 4'($urandom);
@@ -57,6 +65,10 @@ module bagley_score_host (
         busy = 1'b1;
         beats_sent = first;
         beat = first;
+        while (lead_idle > 0 && !abort) begin
+            idle();
+            lead_idle = lead_idle - 1;
+        end
         while (beat < last && !abort) begin
             if (beat == 0) begin
                 drive(1'b1, 1'b1, nibble_of(frame, 0));

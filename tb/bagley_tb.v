@@ -117,9 +117,16 @@ module bagley_tb;
         forever #(period_ns / 2.0) clk_in = ~clk_in;
     end
 
-    // RCK and SCK rise as clk falls, which keeps simulation time points few
+    // RCK rises as clk falls unless a run moves it
+    real       rck_phase = 0.0;
+
     initial begin
         rck = 1'b1;
+        if ($value$plusargs("rck_phase=%f", rck_phase) && rck_phase > 0.0) begin
+            rck = 1'b0;
+            #(rck_phase);
+            rck = 1'b1;
+        end
         forever #5 rck = ~rck;
     end
 
@@ -160,6 +167,16 @@ module bagley_tb;
     integer    held_bank = 0;
     integer    misses_expected_total = 0;
     reg        misses_predicted = 1'b1;
+    reg        align_run = 1'b0;
+
+    // reset points of the reset test, and the lead of the frame sent at the bank swap, which
+    // puts its first beat at the boundary between its two outcomes
+    integer    walk_request = 4;
+    integer    expand_first = 6;
+    integer    expand_last = 7;
+    integer    drain_lead = 4;
+    real       swap_lead = 55.0;
+    real       run_edge_time = 0.0;
 
     // watchdog
     initial begin
@@ -183,6 +200,21 @@ module bagley_tb;
         irq_rises = irq_rises + 1;
         irq_time = $realtime;
     end
+
+    // MISO is released whenever CS_N is high
+    always @(posedge cs_n) begin
+        #1;
+        if (cs_n && miso !== 1'b1)
+            fail("MISO driven after CS_N rose");
+    end
+
+    // first request beat after a RUN write
+    reg        watch_command = 1'b0;
+    real       first_command_time = -1.0;
+
+    always @(posedge ck_out)
+        if (watch_command && cmd[4] && first_command_time < 0.0)
+            first_command_time = $realtime;
 
     // score host and staged SPI write run beside the main sequence
     event      score_go;
@@ -479,10 +511,18 @@ module bagley_tb;
     // banks and frames
     task automatic do_wait_bank_full();
         reg [31:0] status;
+        integer    polls;
         wait_score_idle();
         reg_read(STATUS, status);
-        while (bank_state(status, 0) != 2'd2 && bank_state(status, 1) != 2'd2)
+        polls = 0;
+        while (bank_state(status, 0) != 2'd2 && bank_state(status, 1) != 2'd2 && polls < 50) begin
             reg_read(STATUS, status);
+            polls = polls + 1;
+        end
+        if (polls == 50) begin
+            fail($sformatf("no score bank full after the frame was sent, STATUS %h", status));
+            stop_run();
+        end
     endtask
 
     task automatic do_start_frame(input integer frame);
@@ -493,7 +533,15 @@ module bagley_tb;
         u_memory.stray_enable = 1'b0;
         irq_before = irq_rises;
         done_time = u_score.done_time;
+        if (align_run) begin
+            #100;
+            @(posedge clk_in);
+            #1.3;
+            first_command_time = -1.0;
+            watch_command = 1'b1;
+        end
         reg_write(CTRL, 32'h1);
+        run_edge_time = u_spi.last_edge_time;
         ready_time = u_spi.last_edge_time > done_time ? u_spi.last_edge_time : done_time;
         reg_write(CTRL, 32'h0);
         reg_read(STATUS, value);
@@ -633,6 +681,10 @@ module bagley_tb;
         end else begin
             do_drain_all();
             check("records drained through the frame", records_through(frame), record_index);
+
+            // a pop with nothing pending is ignored
+            reg_write(WLR_POP, 32'd0);
+            do_expect_register(WLR_COUNT, 32'h7FF, 32'd0);
         end
     endtask
 
@@ -824,11 +876,26 @@ module bagley_tb;
         release_reset();
         reg_read(CTRL, value);
         check("CTRL in the first cycle after RST_N", 32'd0, value & 32'h7);
+        check_tag_sweep();
         u_score.hold_start = 1'b1;
         send_frame(0);
         check_reset_values();
         u_score.hold_start = 1'b0;
         restart_case();
+    endtask
+
+    // STATUS shows the tag sweep after RST_N, which ends within its 512 cycles
+    task automatic check_tag_sweep();
+        reg [31:0] value;
+        real       release_time;
+        release_time = $realtime;
+        reg_read(STATUS, value);
+        check("STATUS (frame active, resets, stall, frame 0) in the tag sweep after RST_N", 32'h102,
+              value & 32'h187);
+        while (value[1] && $realtime - release_time < 3000 * period_ns)
+            reg_read(STATUS, value);
+        if (value[1])
+            fail("STATUS engine reset still 1 3000 cycles after RST_N");
     endtask
 
     task automatic test_reset_rst();
@@ -837,8 +904,136 @@ module bagley_tb;
         reset_episode(1, 40);
         reset_episode(2, config_words[3]);
         where = $sformatf("%s/%s after the resets", test_name, case_name);
+        if (frames < 3)
+            fail("the reset test needs a case of three frames or more");
+        reset_phases();
+    endtask
+
+    // RST_N released just before a rising SCK edge; frame 0 begins on the third edge, the first
+    // beat that the sck side takes, so a port that takes a later beat never fills a bank
+    task automatic phase_release();
+        assert_reset();
+        @(negedge sck);
+        #3.0;
+        rst_n = 1'b1;
+        u_score.lead_idle = 1;
+        send_frame(0);
+        check_tag_sweep();
+        restart_case();
         configure();
-        run_frames(0);
+    endtask
+
+    // RST_N at a time after the RUN write of frame 0, optionally in the middle of an SPI read
+    task automatic phase_episode(input string label, input real offset, input reg cut_read);
+        real reset_time;
+        where = $sformatf("%s/%s RST_N %s", test_name, case_name, label);
+        wait_bank_full();
+        #100;
+        @(posedge clk_in);
+        #1.3;
+        irq_before = irq_rises;
+        reg_write(CTRL, 32'h1);
+        reset_time = u_spi.last_edge_time + offset;
+        if (cut_read) begin
+            #(reset_time - 1300.0 - $realtime);
+            u_spi.open_transfer(30, {1'b1, ID, 40'd0});
+        end
+        if (reset_time < $realtime)
+            fail($sformatf("RST_N point %0.1f ns is already past", reset_time));
+        else
+            #(reset_time - $realtime);
+        if (irq_rises != irq_before)
+            fail("frame ended before the reset point was reached");
+        if (cut_read) begin
+            rst_n = 1'b0;
+            #(3 * period_ns);
+            u_spi.finish_open();
+        end
+        phase_release();
+        if (cut_read)
+            expect_register(ID, 32'hFFFFFFFF, CHIP_ID);
+    endtask
+
+    // RST_N in the token walk, at the end of the sweep, in the drain; then frames 0 and 1 fill
+    // both banks and frame 2 arrives as the engine releases frame 0's
+    task automatic reset_phases();
+        reg [31:0] value;
+        real       command_offset;
+        real       irq_offset;
+        integer    requests_before;
+        integer    step;
+        integer    dropped;
+
+        // frame 0, already on its way, from a clk-aligned RUN gives the times that later frames 0
+        // repeat
+        configure();
+        wait_bank_full();
+        align_run = 1'b1;
+        start_frame(0);
+        align_run = 1'b0;
+        send_frame(1);
+        wait_frame_done();
+        watch_command = 1'b0;
+        command_offset = first_command_time - run_edge_time;
+        irq_offset = irq_time - run_edge_time;
+        $display("%s: first request %0.1f ns and IRQ %0.1f ns after the RUN edge", where,
+                 command_offset, irq_offset);
+        if (first_command_time < 0.0)
+            fail("frame 0 made no memory request");
+        finish_frame(0);
+        stop_on_failure();
+
+        // in the token walk of frame 1, at a DQ beat of its fourth request
+        wait_bank_full();
+        start_frame(1);
+        where = $sformatf("%s/%s RST_N in the token walk", test_name, case_name);
+        requests_before = u_memory.requests;
+        wait ((u_memory.requests == requests_before + walk_request && u_memory.beats_sent == 6)
+              || irq_rises != irq_before);
+        if (irq_rises != irq_before)
+            fail("frame 1 ended before the reset point was reached");
+        phase_release();
+
+        // as the expansion starts and in the last sweep cycle, the latter during an SPI read
+        for (step = expand_first; step <= expand_last; step = step + 1)
+            phase_episode($sformatf("%0d cycles before the first request", step),
+                          command_offset - step * period_ns, step == expand_last);
+        phase_episode("in the drain", irq_offset - drain_lead * period_ns, 1'b0);
+
+        // frames 0 and 1 fill both banks, and frame 2 arrives as the engine releases frame 0's;
+        // it is either discarded or filed in that bank, and the host resends a discarded one
+        where = $sformatf("%s/%s score frame at the bank swap", test_name, case_name);
+        wait_bank_full();
+        send_frame(1);
+        wait_score_idle();
+        reg_read(STATUS, value);
+        check("bank 0 state with frames 0 and 1 sent", 32'd2, bank_state(value, 0));
+        check("bank 1 state with frames 0 and 1 sent", 32'd2, bank_state(value, 1));
+        align_run = 1'b1;
+        start_frame(0);
+        align_run = 1'b0;
+        if (run_edge_time + irq_offset - swap_lead > $realtime)
+            #(run_edge_time + irq_offset - swap_lead - $realtime);
+        send_frame(2);
+        wait_frame_done();
+        wait (u_score.beats_sent >= 64 || !u_score.busy);
+        reg_read(SCORE_DROPPED, value);
+        dropped = value;
+        $display("%s: frame 2 %s", where, dropped != 0 ? "discarded" : "taken");
+        if (dropped > 1)
+            fail($sformatf("SCORE_DROPPED %0d after one frame at the swap", dropped));
+        score_drops = dropped;
+        expect_drop_irq = dropped != 0;
+        finish_frame(0);
+        if (dropped != 0) begin
+            wait_score_idle();
+            send_frame(2);
+        end
+        wait_bank_full();
+        start_frame(1);
+        wait_frame_done();
+        finish_frame(1);
+        run_frames(2);
     endtask
 
     // ENGINE_RESET at CMD beat 3, in the latency gap, at DQ beat 7, then frame 0 at once
@@ -1206,8 +1401,9 @@ module bagley_tb;
         report_figure();
         stop_on_failure();
         if (!halted) begin
-            $display("%s/%s: %0d frames, %0d records, %0d memory requests, %0d cycles", test_name,
-                     case_name, frames, record_index, u_memory.requests, int'($realtime / period_ns));
+            $display("%s/%s: %0d frames, %0d records, %0d memory requests, %0d DQ gaps, %0d cycles",
+                     test_name, case_name, frames, record_index, u_memory.requests, u_memory.gaps,
+                     int'($realtime / period_ns));
             $display("BENCH PASS");
         end
         $finish;

@@ -21,17 +21,17 @@ KIT_MODELS := \
 BENCH_RUNS := workload three_arc full_bank alias_bignode records long_costs \
 	reset_rst reset_engine reset_score spi score_port
 
-ARGS_workload      := +case=workload
-ARGS_three_arc     := +case=three_arc
+ARGS_workload      := +case=workload +dq_gaps=25 +rck_phase=5
+ARGS_three_arc     := +case=three_arc +dq_gaps=40 +gap_seed=3 +dq_jitter +sck_phase=5
 ARGS_full_bank     := +case=full_bank
-ARGS_alias_bignode := +case=alias_bignode
+ARGS_alias_bignode := +case=alias_bignode +dq_gaps=15 +dq_jitter
 ARGS_records       := +test=records +case=records
-ARGS_long_costs    := +case=long_costs
-ARGS_reset_rst     := +test=reset_rst +case=basic
-ARGS_reset_engine  := +test=reset_engine +case=basic
-ARGS_reset_score   := +test=reset_score +case=basic
-ARGS_spi           := +test=spi +case=basic
-ARGS_score_port    := +test=score_port +case=basic
+ARGS_long_costs    := +case=long_costs +dq_gaps=50 +gap_seed=7 +dq_jitter +rck_phase=5 +sck_phase=5
+ARGS_reset_rst     := +test=reset_rst +case=three_arc +dq_gaps=25 +dq_jitter +sck_phase=5
+ARGS_reset_engine  := +test=reset_engine +case=basic +dq_gaps=30 +rck_phase=5
+ARGS_reset_score   := +test=reset_score +case=basic +sck_phase=15
+ARGS_spi           := +test=spi +case=basic +dq_gaps=10 +rck_phase=7.5
+ARGS_score_port    := +test=score_port +case=basic +sd_jitter +dq_jitter
 
 BENCH_BINARY := $(BENCH_DIR)/Vbagley_tb
 
