@@ -9,8 +9,14 @@ set_case_analysis 1 [get_ports SCAN_EN]
 
 source [file join [file dirname [info script]] bagley_common.sdc]
 
+# The tester holds RST_N high, CS_N low and the functional inputs still while the chains shift,
+# so only the scan inputs carry data in this mode.
+set_case_analysis 1 [get_ports RST_N]
+set_case_analysis 0 [get_ports CS_N]
+set_case_analysis 0 [get_ports {RCK SCK SCLK MOSI DQ[*] DQ_VALID SD[*] SD_VALID SD_START}]
+
 # tester
-set tester_inputs [get_ports {TEST_MODE SCAN_EN SCAN_IN[*] SCK SD[*] SD_VALID SD_START SCLK CS_N MOSI RCK DQ_VALID DQ[*]}]
+set tester_inputs [get_ports {TEST_MODE SCAN_EN SCAN_IN[*]}]
 set tester_outputs [get_ports {SCAN_OUT[*] MISO IRQ CMD[*]}]
 set_input_delay -clock clk -max 10.0 $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs
