@@ -1190,6 +1190,7 @@ module bagley_tb;
     endtask
 
     task automatic test_spi();
+        reg [7:0]  command;
         reg [31:0] value;
         reg [31:0] last;
         reg [31:0] pattern;
@@ -1224,6 +1225,25 @@ module bagley_tb;
             expect_register(IRQ_ENABLE, 32'hF, phase % 2 == 0 ? 32'h0 : 32'h8);
         end
         u_spi.cs_rise_delay = 5.0;
+
+        // in test mode the SPI registers run on clk, one bit a cycle, as the chains need
+        where = $sformatf("%s/%s write in test mode", test_name, case_name);
+        pattern = 32'h005A3C96;
+        command = {1'b0, START_NODE};
+        repeat (4) @(negedge clk_in);
+        test_mode = 1'b1;
+        repeat (2) @(negedge clk_in);
+        u_spi.cs_n = 1'b0;
+        for (phase = 0; phase < 40; phase = phase + 1) begin
+            u_spi.mosi = phase < 8 ? command[7 - phase] : pattern[39 - phase];
+            @(negedge clk_in);
+        end
+        u_spi.cs_n = 1'b1;
+        u_spi.mosi = 1'b0;
+        repeat (10) @(negedge clk_in);
+        test_mode = 1'b0;
+        repeat (10) @(negedge clk_in);
+        expect_register(START_NODE, 32'hFFFFFF, pattern);
 
         // unlisted addresses and read-only registers
         where = $sformatf("%s/%s address map", test_name, case_name);
