@@ -206,3 +206,8 @@ early: $(FLOW_BUILD)/place/bagley_chip.def
 FORCE:
 
 include tools/equivalence.mk
+
+# the small picture of the final layout that the README shows
+runs/bagley_layout.png: $(FINAL)/bagley_chip.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/bagley_chip.def PICTURE_FILE=$@ PICTURE_WIDTH=480 \
+	    $(OPENROAD) -exit flow/picture.tcl > $(FINAL)/small_picture.log 2>&1

@@ -8,4 +8,8 @@ foreach macro $macro_cells {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
