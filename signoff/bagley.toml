@@ -130,12 +130,6 @@ modes = ["func"]
 reason = "asserted asynchronously and released through two-flop synchronizers in clk, rck and sck"
 
 [[crossing]]
-scheme = "other"
-from = ["RST_N"]
-modes = ["shift"]
-reason = "in test mode the synchronizers pass RST_N straight to every register, and RST_N stays high while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["u_core.u_score_writer.reset_state"]
 reason = "SCORE_RESET asserts the sck reset, which is released through the sck reset synchronizer"
