@@ -5,23 +5,84 @@ One row for each run that decided something. Slack is in ns at the slow corner f
 worse corner for hold, from the layout tool's own timing unless the row names the sign-off. Area is
 standard-cell area. Each run has its record beside this table.
 
-====  =========================  ==========  =========  ======  ======  ==========  =========  =====  ===========  =========================
-Run   Source                     Stage       WNS        TNS     Hold    Overflow    DRC        Cells  Area (mm2)   Record
-====  =========================  ==========  =========  ======  ======  ==========  =========  =====  ===========  =========================
-1     RTL of the first           synthesis   n/a        n/a     n/a     n/a         n/a        58338  n/a          synthesis_first.rst
-      integration (32 entries)
-2     same, 15:12 integration    placement   -2.72 (1)  -27.89  n/a     about 1 %   n/a        54238  1.100        synthesis_first.rst
-3     work tree before fc17f52   route       +0.972     0       +0.092  108078 (2)  0 markers         n/a          layout_first_pass.rst
-4     commit 49323ca             signoff     fail (3)           -1.813  0           0 markers  51551  1.118        shift_constraints.rst
-5     commit 2c175fc             signoff,    +0.961     0       +0.103  0           0 markers  51551  1.113        shift_constraints.rst
-                                 timing
-====  =========================  ==========  =========  ======  ======  ==========  =========  =====  ===========  =========================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+     - Record
+   * - 1
+     - RTL of the first integration (32 entries)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,338
+     - n/a
+     - synthesis_first.rst
+   * - 2
+     - RTL of the 15:12 integration
+     - placement
+     - -2.72 (1)
+     - -27.89
+     - n/a
+     - about 1 %
+     - n/a
+     - 54,238
+     - 1.100
+     - synthesis_first.rst
+   * - 3
+     - work tree before fc17f52
+     - route
+     - +0.972
+     - 0
+     - +0.092
+     - 108,078 (2)
+     - 0 markers
+     - n/a
+     - n/a
+     - layout_first_pass.rst
+   * - 4
+     - RTL of a948222, flow of fc17f52
+     - whole sign-off
+     - fail (3)
+     - n/a
+     - -1.813
+     - 0
+     - 58 density markers
+     - 51,467
+     - 1.118
+     - layout_first_pass.rst, signoff_full.txt
+   * - 5
+     - commit 2c175fc
+     - sign-off timing
+     - +0.961
+     - 0
+     - +0.103
+     - 0
+     - 0 markers
+     - 51,551
+     - 1.113
+     - shift_constraints.rst
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
 (2) On the first global route, cured by short via arrays between Metal5 straps and rails; the
 detailed route then started from no overflow.
-(3) Shift-mode hold on the DQ capture flops (-1.813 ns) and RST_N recovery (-0.115 ns).
+(3) Shift-mode hold on the DQ capture flops (-1.813 ns) and RST_N recovery (-0.115 ns); the
+functional mode met setup (+0.961 ns) and hold (+0.103 ns). The same whole run passed LVS, IR drop
+(2.125 %), power (38.8 mW), antenna, gate simulation, coverage and equivalence, and its DRC found
+only density markers.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 5 (``make clock-report``), and
 ``signoff_timing.txt`` the sign-off's summary lines of run 5. ``bagley_layout.png`` is the final
