@@ -15,10 +15,10 @@ include flow/flow.mk
 # a run passes here when the verdict names no failed check
 signoff_verdict = grep -E '^SIGNOFF (PASS|OPEN|PARTIAL)' $(1) && ! grep -qE '^FAIL ' $(1)
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, coverage and mutants on the RTL
 function:
 	mkdir -p $(BUILD)/ci
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(BUILD)/ci/function > $(BUILD)/ci/function.log 2>&1; \
 	    grep -E '^(PASS|FAIL|N/A|OPEN) |^figures|^SIGNOFF' $(BUILD)/ci/function.log; \
 	    $(call signoff_verdict,$(BUILD)/ci/function.log)
