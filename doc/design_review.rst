@@ -73,8 +73,8 @@ figures after the clock tree are on placement wires.
        releases RST_N before it first lowers CS_N.
      - spi (RST_N released with SCLK stopped, a register with a known reset
        value read and no register changed, again after a one-period CS_N
-       pulse) and reset_rst pass. The recovery check in sign-off timing at
-       both corners is not yet run.
+       pulse) and reset_rst pass. Sign-off recovery and removal pass in both
+       modes at all three corners on the routed layout (commit 2c175fc).
    * - R5
      - The engine searches frame N from score bank 0 while bank 1 holds N + 1.
        SCORE_RESET emptied both banks, so the resent frame could overwrite
@@ -116,8 +116,10 @@ figures after the clock tree are on placement wires.
        10 pF table figures (4.11 ns at slow). Each output PAD pin is listed in
        the sign-off configuration with that reason, and IRQ has an output
        delay of 0.
-     - Sign-off electrical checks and port slack in func at both corners, on
-       the placed and on the routed layout. Not yet run.
+     - Sign-off port slack passes in func and shift at all three corners on
+       the routed layout (commit 2c175fc). The electrical check fails on the
+       MISO pad only, whose 10 pF board load and own pin (10.35 pF) pass the
+       end of the tri-state pad's table; it stays open.
    * - R9
      - SRAM input hold is 0.85 to 1.05 ns at the slow corner, not only 0.3 to
        0.4 ns at the fast one. With 0.3 ns of SRAM pre-skew a short
@@ -131,7 +133,8 @@ figures after the clock tree are on placement wires.
      - After the clock tree on placement wires, the worst hold slack is
        +0.154 ns at slow and +0.041 ns at fast, the SRAM clock pins arrive at 2.913 to 3.085 ns
        against 3.215 to 3.372 ns at the flops (slow), and 225 hold cells take
-       0.32% of standard-cell area. Hold after routing is not yet run.
+       0.32% of standard-cell area. After routing, sign-off hold is +0.103 ns
+       and hold cells take 1.14% of standard-cell area (commit 2c175fc).
    * - R10
      - In shift the rck, sck and sclk trees behind their test muxes arrive
        about 1.4 ns before the clk flops, so a chain step between domains
@@ -139,8 +142,9 @@ figures after the clock tree are on placement wires.
      - medium
      - The test muxes take clk from a tap of the clk tree near their domain.
        The chains are ordered by domain with a lockup latch at each change.
-     - Sign-off hold in mode shift at both corners and the scan shift
-       simulation through every chain. Not yet run.
+     - Sign-off hold in mode shift passes at all three corners on the routed
+       layout (commit 2c175fc). The scan shift simulation through every chain
+       is not yet written.
    * - R11
      - Over a macro only Metal5 (horizontal) is free for signals, so no bus
        crosses a macro row from north to south. With the inner rows taking
@@ -151,7 +155,9 @@ figures after the clock tree are on placement wires.
        macros, below the pin centres of the outer macros.
      - At placement the clk paths meet the slow corner with +0.23 ns, and
        after the clock tree the worst setup slack is +0.636 ns at slow, both on
-       placement wires. Global-route overflow is not yet run.
+       placement wires. Global routing ends with no overflow once the grid's
+       strap-to-rail via arrays are kept short, and the routed sign-off setup
+       slack is +0.961 ns.
    * - R12
      - A merge that improves a token leaves it in its old, worse bin, so
        replacement by bin alone can evict a token that is now better than the
