@@ -63,6 +63,17 @@ standard-cell area. Each run has its record beside this table.
      - 51,467
      - 1.118
      - layout_first_pass.rst, signoff_full.txt
+   * - 5p
+     - commit 2c175fc
+     - placement
+     - +0.23 on clk, -2.97 (4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 51,551
+     - 1.057
+     - placement.rst
    * - 5
      - commit 2c175fc
      - sign-off timing
@@ -83,6 +94,7 @@ detailed route then started from no overflow.
 functional mode met setup (+0.961 ns) and hold (+0.103 ns). The same whole run passed LVS, IR drop
 (2.125 %), power (38.8 mW), antenna, gate simulation, coverage and equivalence, and its DRC found
 only density markers.
+(4) The CMD outputs against ck_out with ideal clocks, as in (1).
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 5 (``make clock-report``), and
 ``signoff_timing.txt`` the sign-off's summary lines of run 5. ``bagley_layout.png`` is the final

@@ -27,3 +27,6 @@ others          < 1,700 each
 
 DIST_ENTRIES is therefore set to 16, which comes nearest 33,000 without cutting function. The
 remaining excess is recorded as a miss of the estimate in the README.
+
+The final RTL, with the union-live counter and the one-cycle insertion, synthesizes to 51,551 cells
+and 9,767 registers at DIST_ENTRIES 16 (``placement.rst``).
