@@ -110,6 +110,52 @@ connect_by_abutment
 place_io_terminals */pad
 remove_io_rows
 
+# Each signal port stands on the Metal5 shape of its pad's pin, the highest signal layer, where the
+# pad's own stack reaches up to the bond opening. The router then finds no signal pin above Metal5.
+set tech [$db getTech]
+set port_layer [$tech findLayer [lindex $signal_layers 1]]
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach pin [$term getBPins] {
+        set boxes [lmap box [$pin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $term]
+        foreach box $boxes {
+            odb::dbBox_create $pin $port_layer {*}$box
+        }
+        $pin setPlacementStatus FIRM
+    }
+}
+
+# I/O supply ports on the bond pins of their pads; the ring inside the pad cells carries them
+foreach {name pin_name use cell} {IOVDD iovdd POWER sg13g2_IOPadIOVdd IOVSS iovss GROUND sg13g2_IOPadIOVss} {
+    set net [$block findNet $name]
+    set term [odb::dbBTerm_create $net $name]
+    $term setSigType $use
+    $term setIoType INOUT
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $cell} {
+            continue
+        }
+        foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "TopMetal2" || [$box dy] > 3 * $dbu} {
+                    continue
+                }
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                [$inst getTransform] apply $rect
+                set pin [odb::dbBPin_create $term]
+                odb::dbBox_create $pin [$box getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+                $pin setPlacementStatus FIRM
+            }
+        }
+    }
+    puts "floorplan: $name port on [llength [$term getBPins]] pads"
+}
+
 # macro rows
 proc find_macro {path} {
     set pattern "[string map {/ {[./]}} $path]\[./\]u_sram$"
@@ -186,7 +232,6 @@ puts [format "floorplan: band %.1f um high between the inner rows" [expr {$north
 # process monitor keep-out: no rows, cells, wires or straps below TopMetal1
 set keepout [lmap value [list $keepout_left $keepout_left $core_right $core_right] {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$keepout
-set tech [$db getTech]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
