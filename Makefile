@@ -11,6 +11,7 @@ all: place
 include model/cases.mk
 include tb/bench.mk
 include flow/flow.mk
+include tests/scan.mk
 
 # a run passes here when the verdict names no failed check
 signoff_verdict = grep -E '^SIGNOFF (PASS|OPEN|PARTIAL)' $(1) && ! grep -qE '^FAIL ' $(1)
