@@ -12,6 +12,7 @@ include model/cases.mk
 include tb/bench.mk
 include flow/flow.mk
 include tests/scan.mk
+include tools/reset.mk
 
 # a run passes here when the verdict names no failed check
 signoff_verdict = grep -E '^SIGNOFF (PASS|OPEN|PARTIAL)' $(1) && ! grep -qE '^FAIL ' $(1)
@@ -25,7 +26,8 @@ function:
 	    $(call signoff_verdict,$(BUILD)/ci/function.log)
 
 # every check of continuous integration, each counted
-CI_STEPS = check-model function place check-floorplan check-floorplan-flipped equivalence early
+CI_STEPS = check-model function check-reset-rtl check-reset-bad place check-floorplan check-floorplan-flipped \
+    equivalence early
 
 ci:
 	@passed=0; failed=0; \
