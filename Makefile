@@ -13,6 +13,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/scan.mk
 include tools/reset.mk
+include tests/layout.mk
 
 # a run passes here when the verdict names no failed check
 signoff_verdict = grep -E '^SIGNOFF (PASS|OPEN|PARTIAL)' $(1) && ! grep -qE '^FAIL ' $(1)
