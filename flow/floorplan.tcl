@@ -40,16 +40,17 @@ set pad [$db findMaster sg13g2_IOPadIn]
 set pad_width [um [$pad getWidth]]
 set pad_depth [um [$pad getHeight]]
 
-# the core is sized for the cells as placement repair leaves them, so the placed design holds the target
-set placed_area [expr {$cell_area * (1 + $cell_growth)}]
-set core_needed [expr {($placed_area + $macro_area) / $core_utilization + $keepout_size * $keepout_size}]
+# The core is sized for the cells as the tree, repair and hold buffers leave them after routing, so
+# the routed design holds the target and the placed one lies about a point below it.
+set routed_area [expr {$cell_area * (1 + $cell_growth)}]
+set core_needed [expr {($routed_area + $macro_area) / $core_utilization + $keepout_size * $keepout_size}]
 set core_size [expr {round(sqrt($core_needed) / $grid_step) * $grid_step}]
 set core_margin [expr {ceil(($pad_ring_offset + $pad_depth + $core_ring_space) / $grid_step) * $grid_step}]
 set die_size [expr {$core_size + 2 * $core_margin}]
 set core_right [expr {$core_margin + $core_size}]
-set utilization [expr {($placed_area + $macro_area) / ($core_size * $core_size - $keepout_size * $keepout_size)}]
-puts [format "floorplan: cells %.0f um2 (flops at scan size), %.0f um2 once placed, macros %.0f um2" \
-    $cell_area $placed_area $macro_area]
+set utilization [expr {($routed_area + $macro_area) / ($core_size * $core_size - $keepout_size * $keepout_size)}]
+puts [format "floorplan: cells %.0f um2 (flops at scan size), %.0f um2 once routed, macros %.0f um2" \
+    $cell_area $routed_area $macro_area]
 puts [format "floorplan: core %.2f um square, die %.2f um square, utilization %.2f %%" \
     $core_size $die_size [expr {100 * $utilization}]]
 

@@ -12,7 +12,8 @@ export FLOW_BUILD FLOW_THREADS FLOW_SDC
 CONSTRAINTS = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final gds clock-report check-clock check-clock-tight handoff check-floorplan check-floorplan-flipped early FORCE
+.PHONY: synth floorplan place cts route eco final gds clock-report check-clock check-clock-tight handoff check-floorplan check-floorplan-flipped \
+    check-sources check-sources-moved early FORCE
 .DELETE_ON_ERROR:
 synth: $(FLOW_BUILD)/synth/bagley_chip.v
 floorplan: $(FLOW_BUILD)/floorplan/bagley_chip.odb
@@ -192,6 +193,17 @@ check-floorplan-flipped: $(FLOW_BUILD)/place/bagley_chip.odb
 	    echo "the check passed a flipped macro"; exit 1; fi
 	@grep FAIL $(FLOW_BUILD)/place/check_flipped.log
 	@grep -q 'FAIL  u_score_store/u_bank0 MX, pins not on the south edge' $(FLOW_BUILD)/place/check_flipped.log
+
+# the sign-off configuration feeds VDD and VSS at the points that the grid script printed
+check-sources: $(FLOW_BUILD)/floorplan/bagley_chip.odb
+	python3 tests/check_sources.py $(FLOW_BUILD)/floorplan/floorplan.log $(SIGNOFF_CONFIG)
+
+# the same check must fail once a feed point is moved
+check-sources-moved: $(FLOW_BUILD)/floorplan/bagley_chip.odb
+	sed -E '/^sources.VDD/s/\["TopMetal2", ([0-9.]+), /["TopMetal2", 1\1, /' $(SIGNOFF_CONFIG) > $(FLOW_BUILD)/floorplan/moved.toml
+	@if python3 tests/check_sources.py $(FLOW_BUILD)/floorplan/floorplan.log $(FLOW_BUILD)/floorplan/moved.toml \
+	    > $(FLOW_BUILD)/floorplan/check_moved.log; then echo "the check passed a moved feed point"; exit 1; fi
+	@grep 'sources FAIL  VDD' $(FLOW_BUILD)/floorplan/check_moved.log
 
 # sign-off's early run on the placed design, which passes only as PARTIAL with no failed check
 SIGNOFF_CONFIG ?= signoff/bagley.toml

@@ -206,3 +206,48 @@ dict for {pad feeds} $fed {
     }
 }
 puts "pdn: [tcl::mathop::+ {*}[dict values $fed]] feeds from [dict size $fed] supply pads to the core ring"
+
+# Sign-off feeds VDD and VSS at points of their wires 10 um inside each supply pad, on the strap
+# that enters it; the points are printed for the sign-off configuration, which must name the same.
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        sg13g2_IOPadVdd { set net [$block findNet VDD] }
+        sg13g2_IOPadVss { set net [$block findNet VSS] }
+        default { continue }
+    }
+    set pad [$inst getBBox]
+    set inside [expr {10 * $dbu}]
+    if {[$pad yMin] >= [$core yMax]} {
+        set point [list {} [expr {[$pad yMin] + $inside}]]
+    } elseif {[$pad yMax] <= [$core yMin]} {
+        set point [list {} [expr {[$pad yMax] - $inside}]]
+    } elseif {[$pad xMin] >= [$core xMax]} {
+        set point [list [expr {[$pad xMin] + $inside}] {}]
+    } else {
+        set point [list [expr {[$pad xMax] - $inside}] {}]
+    }
+    set source ""
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {TopMetal1 TopMetal2}} {
+                continue
+            }
+            lassign $point x y
+            if {$x eq ""} {
+                set x [$box xCenter]
+                set crosses [expr {[$box yMin] <= $y && [$box yMax] >= $y}]
+            } else {
+                set y [$box yCenter]
+                set crosses [expr {[$box xMin] <= $x && [$box xMax] >= $x}]
+            }
+            if {$crosses && $x > [$pad xMin] && $x < [$pad xMax] && $y > [$pad yMin] && $y < [$pad yMax]} {
+                set source [format "%s %s %.3f %.3f" [$net getName] [[$box getTechLayer] getName] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            }
+        }
+    }
+    if {$source eq ""} {
+        error "pdn: no strap of [$net getName] enters [$inst getName]"
+    }
+    puts "pdn: source $source"
+}

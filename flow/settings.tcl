@@ -7,7 +7,7 @@ set design_top bagley_chip
 
 # floorplan
 set core_utilization 0.52
-set cell_growth 0.06
+set cell_growth 0.115
 set keepout_size 300.0
 # the pads stand 140 um inside the die edge, leaving room for bond pads and the seal ring
 set pad_ring_offset 140.0

@@ -103,10 +103,11 @@ lib = { slow = "$pads/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$pads/
 name = ["u_pad_CK_OUT/pad", "u_pad_CMD_*/pad", "u_pad_MISO/pad", "u_pad_IRQ/pad", "u_pad_SCAN_OUT_*/pad"]
 reason = "the board's 10 pF exceeds every output pad's Liberty limit (2.63 pF for the 30 mA pad at the slow corner) and lies within its delay tables"
 
-# supply feeds 10 um inside the VDD and VSS pads, on the straps that enter them (die 3507.84 um square)
+# supply feeds 10 um inside the VDD and VSS pads, on the straps that enter them, as the grid script
+# prints them (make check-sources compares the two)
 [power]
-sources.VDD = [["TopMetal2", 2790.0, 3197.0], ["TopMetal2", 878.0, 3197.0], ["TopMetal2", 3197.0, 1992.88], ["TopMetal2", 718.0, 310.0], ["TopMetal2", 2630.0, 310.0], ["TopMetal2", 310.0, 1992.88]]
-sources.VSS = [["TopMetal1", 2652.88, 3197.0], ["TopMetal1", 732.88, 3197.0], ["TopMetal2", 3197.0, 1521.655], ["TopMetal1", 892.88, 310.0], ["TopMetal1", 2812.88, 310.0], ["TopMetal2", 310.0, 1521.655]]
+sources.VDD = [["TopMetal2", 2816.0, 3228.0], ["TopMetal2", 884.0, 3228.0], ["TopMetal2", 3228.0, 2032.88], ["TopMetal2", 723.0, 310.0], ["TopMetal2", 2655.0, 310.0], ["TopMetal2", 310.0, 2032.88]]
+sources.VSS = [["TopMetal1", 2652.88, 3228.0], ["TopMetal1", 692.88, 3228.0], ["TopMetal2", 3228.0, 1534.655], ["TopMetal1", 852.88, 310.0], ["TopMetal1", 2812.88, 310.0], ["TopMetal2", 310.0, 1534.655]]
 
 # scan outputs
 [[crossing]]
