@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/bagley.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci signoff function
+.PHONY: all ci signoff signoff-verdict function
 
 all: place
 
@@ -26,22 +26,34 @@ function:
 	    grep -E '^(PASS|FAIL|N/A|OPEN) |^figures|^SIGNOFF' $(BUILD)/ci/function.log; \
 	    $(call signoff_verdict,$(BUILD)/ci/function.log)
 
-# every check of continuous integration, each counted
-CI_STEPS = check-model function check-reset-rtl check-reset-bad place check-floorplan check-floorplan-flipped \
-    equivalence early
-
-ci:
+# runs each step, counts the failures and goes on
+define count_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+# every check of continuous integration
+CI_STEPS = check-model function check-reset-rtl check-reset-bad place check-floorplan check-floorplan-flipped \
+    check-sources check-sources-moved equivalence early
+
+ci:
+	$(call count_steps,$(CI_STEPS))
+
+# the project's own checks of the finished layout, each beside the case that it must fail
+OWN_CHECKS = check-sources check-sources-moved check-clock check-clock-tight clock-report check-scan check-scan-cut \
+    check-reset check-reset-bad check-em check-em-bad check-layout check-layout-bad handoff
 
 # the whole level from a clean checkout to GDS, then the sign-off and the project's own checks
 signoff: final gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bagley \
 	    > $(BUILD)/signoff.log 2>&1; grep -E '^(PASS|FAIL|N/A|OPEN) |^figures|^SIGNOFF' $(BUILD)/signoff.log
-	$(MAKE) --no-print-directory check-clock clock-report
+	$(call count_steps,$(OWN_CHECKS) signoff-verdict)
+
+signoff-verdict:
+	@$(call signoff_verdict,$(BUILD)/signoff.log)
