@@ -23,41 +23,23 @@ for box in re.findall(r"- PLACEMENT\s+RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)",
     x1, y1, x2, y2 = (um(float(value) * scale) for value in box)
     keepout.insert(db.Box(x1, y1, x2, y2))
 
-# Activ and GatPoly fill only where no cell, pad or macro stands, kept 1.5 um from their outlines,
-# which lies beyond every spacing rule of the two fill layers
-occupied = db.Region()
-for instance in top.each_inst():
-    if not instance.cell.name.startswith(("VIA_", "sealring")):
-        occupied.insert(instance.bbox())
-occupied.merge()
-occupied.size(um(1.5))
-free = inner - occupied - keepout
-
-# one tile: an Activ square and a GatPoly bar beside it, 1.2 um apart (the rules ask 1.1), so that
-# Activ comes to 40 % and GatPoly to 18 % wherever a tile fits
-tile = layout.create_cell("bagley_fill_front")
-tile.shapes(layout.layer(1, 22)).insert(db.Box(0, 0, um(4.4), um(4.4)))
-tile.shapes(layout.layer(5, 22)).insert(db.Box(um(5.6), 0, um(7.6), um(4.4)))
-tile_box = db.Box(0, 0, um(8.8), um(5.5))
-before = top.child_instances()
-top.fill_region(free, tile.cell_index(), tile_box, None)
-tiles = top.child_instances() - before
-
-print(f"fill: {tiles} Activ and GatPoly tiles over {free.area() * dbu * dbu / 1e6:.2f} mm2")
-
-# Metal fill. The memories draw Metal1 to Metal4 and the pads every metal, so their outlines stand for
+# outlines: the memories draw Metal1 to Metal4 and the pads every metal, so their outlines stand for
 # their metal. Standard cells draw Metal1 alone, and filler cells only their rails, which the top
-# cell's followpins cover, so Metal1 fill may stand between the rails of a filler cell. The wires are
-# those of the top cell and its vias.
+# cell's followpins cover, so Metal1 fill may stand between the rails of a filler cell.
 pads = db.Region()
 memories = db.Region()
 cells = db.Region()
+occupied = db.Region()
 via_cells = []
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_"):
         via_cells.append(instance.cell_index)
-    elif name.startswith(("sealring", "bagley_fill", "sg13g2_fill_")):
+        continue
+    if name.startswith("sealring"):
+        continue
+    occupied.insert(instance.bbox())
+    if name.startswith("sg13g2_fill_"):
         continue
     elif name.startswith("RM_IHPSG13"):
         memories.insert(instance.bbox())
@@ -67,42 +49,106 @@ for instance in top.each_inst():
         cells.insert(instance.bbox())
 via_cells = sorted(set(via_cells))
 
-def square_cell(name, number, size, pitch):
-    square = layout.create_cell(name)
-    offset = um((pitch - size) / 2)
-    square.shapes(layout.layer(number, 22)).insert(db.Box(offset, offset, offset + um(size), offset + um(size)))
-    return square.cell_index(), db.Box(0, 0, um(pitch), um(pitch))
+def fill_cell(name, shapes, width, height):
+    cell = layout.create_cell(name)
+    for number, box in shapes:
+        cell.shapes(layout.layer(number, 22)).insert(box)
+    return cell.cell_index(), db.Box(0, 0, um(width), um(height))
 
-# Large squares first, then small ones in what they leave, which is most of the room between the
-# wires over the logic. Metal2 sets the sizes, since the memories hold little of it and the global
-# density of Metal2 must still reach 35 %.
+def square(name, number, size, pitch):
+    offset = um((pitch - size) / 2)
+    box = db.Box(offset, offset, offset + um(size), offset + um(size))
+    return fill_cell(name, [(number, box)], pitch, pitch) + (None, 0)
+
+# A stepped pattern needs only its square inside the free area, so its squares come as close to the
+# wires as the margin of the free area allows. Later patterns keep the spacing from its squares.
+def stepped_square(name, number, size, pitch, space):
+    cell, box = fill_cell(name, [(number, db.Box(0, 0, um(size), um(size)))], size, size)
+    return cell, box, um(pitch), um(space)
+
+# The fill is placed tile by tile, each with its own pattern origin. On the whole die at once, the
+# fill step took the free area as one polygon and fitted about half the squares that the same rules
+# fit tile by tile. Each tile stays half a spacing inside its edges, so neighbouring tiles keep the
+# spacing rules too. Each later pattern fills what the earlier ones left.
+tile_size = um(200.0)
+area = inner.bbox()
+tiles = []
+for x in range(area.left, area.right, tile_size):
+    for y in range(area.bottom, area.top, tile_size):
+        tiles.append(db.Box(x, y, min(x + tile_size, area.right), min(y + tile_size, area.top)))
+
+def fill_tiles(label, free_in, patterns):
+    counts = [0] * len(patterns)
+    for tile in tiles:
+        free = free_in(tile)
+        for index, (cell, box, pitch, margin) in enumerate(patterns):
+            if free.is_empty():
+                break
+            left = db.Region()
+            unfilled = db.Region()
+            before = top.child_instances()
+            if pitch is None:
+                top.fill_region(free, cell, box, None, left, db.Vector(0, 0), unfilled)
+            else:
+                top.fill_region(free, cell, box, db.Vector(pitch, 0), db.Vector(0, pitch), None, left,
+                                db.Vector(margin, margin), unfilled)
+            counts[index] += top.child_instances() - before
+            free = left + unfilled
+    print(f"fill: {label}, " + ", ".join(f"{count} arrays of pattern {index + 1}" for index, count in enumerate(counts)))
+
+def clipped(region, tile, margin):
+    return (region & db.Region(tile.enlarged(margin, margin))).sized(margin)
+
+# Activ and GatPoly fill only where no cell, pad or macro stands, no device layer over a cell, kept
+# 1.2 um from their outlines, beyond every spacing rule of the two fill layers (1.1 um at most). One
+# tile holds an Activ square and a GatPoly bar beside it, 1.2 um from each other and from the next
+# tile on every side, which gives 46 % Activ and 10 % GatPoly wherever a tile fits.
+occupied.merge()
+front_margin = um(1.2)
+front_shapes = [(1, db.Box(0, 0, um(4.6), um(4.6))), (5, db.Box(um(5.8), 0, um(6.8), um(4.6)))]
+front = fill_cell("bagley_fill_front", front_shapes, 8.0, 5.8) + (None, 0)
+fill_tiles("Activ and GatPoly", lambda tile: (inner & db.Region(tile)) - clipped(occupied, tile, front_margin) - keepout, [front])
+
+# Metal fill keeps 0.45 um from the wires of the top cell and its vias (the rule asks 0.42). Large
+# squares go first, then smaller ones in the room between the wires over the logic, where Metal1 to
+# Metal4 take stepped squares. Metal5 keeps the boxed ones, since the fill over the memories already
+# brings it near the 60 % limit of global density.
 metals = [
-    ("Metal1", 8, [pads, memories, cells], 0.6, [(4.0, 5.0), (1.4, 1.9)]),
-    ("Metal2", 10, [pads, memories], 0.6, [(4.0, 5.0), (1.4, 1.9)]),
-    ("Metal3", 30, [pads, memories], 0.6, [(4.0, 5.0), (1.4, 1.9)]),
-    ("Metal4", 50, [pads, memories], 0.6, [(4.0, 5.0), (1.4, 1.9)]),
-    ("Metal5", 67, [pads], 0.6, [(4.0, 5.0), (1.4, 1.9)]),
-    ("TopMetal1", 126, [pads], 3.5, [(8.0, 11.0)]),
-    ("TopMetal2", 134, [pads], 3.5, [(8.0, 11.0)]),
+    ("Metal1", 8, [pads, memories, cells], 0.45, True),
+    ("Metal2", 10, [pads, memories], 0.45, True),
+    ("Metal3", 30, [pads, memories], 0.45, True),
+    ("Metal4", 50, [pads, memories], 0.45, True),
+    ("Metal5", 67, [pads], 0.45, False),
+    ("TopMetal1", 126, [pads], 3.5, None),
+    ("TopMetal2", 134, [pads], 3.5, None),
 ]
-for name, number, outlines, space, squares in metals:
-    wires = db.Region()
-    for datatype in (0, 2):
-        iterator = top.begin_shapes_rec(layout.layer(number, datatype))
-        iterator.max_depth = 1
-        iterator.unselect_all_cells()
-        iterator.select_cells([top.cell_index()] + via_cells)
-        wires.insert(iterator)
-    blocked = wires.merged().sized(um(space))
+for name, number, outlines, space, stepped in metals:
+    margin = um(space)
+    outline = db.Region()
     for region in outlines:
-        blocked += region.sized(um(space))
-    free = inner - blocked - keepout
-    for index, (size, pitch) in enumerate(squares):
-        fill_cell, fill_box = square_cell(f"bagley_fill_{name}_{index}", number, size, pitch)
-        remaining = db.Region()
-        before = top.child_instances()
-        top.fill_region(free, fill_cell, fill_box, None, remaining, db.Vector(0, 0), None)
-        print(f"fill: {name}, {top.child_instances() - before} arrays of {size:g} um squares over {free.area() * dbu * dbu / 1e6:.2f} mm2")
-        free = remaining
+        outline += region
+    outline.merge()
+
+    def free_metal(tile):
+        wires = db.Region()
+        for datatype in (0, 2):
+            iterator = top.begin_shapes_rec_touching(layout.layer(number, datatype), tile.enlarged(margin, margin))
+            iterator.max_depth = 1
+            iterator.unselect_all_cells()
+            iterator.select_cells([top.cell_index()] + via_cells)
+            wires.insert(iterator)
+        blocked = wires.merged().sized(margin) + clipped(outline, tile, margin)
+        return (inner & db.Region(tile.enlarged(-margin // 2, -margin // 2))) - blocked - keepout
+
+    if stepped is None:
+        patterns = [square(f"bagley_fill_{name}_0", number, 8.0, 11.0)]
+    elif stepped:
+        patterns = [square(f"bagley_fill_{name}_0", number, 4.0, 5.0),
+                    stepped_square(f"bagley_fill_{name}_1", number, 2.0, 2.45, space),
+                    stepped_square(f"bagley_fill_{name}_2", number, 1.0, 1.45, space)]
+    else:
+        patterns = [square(f"bagley_fill_{name}_{index}", number, size, pitch)
+                    for index, (size, pitch) in enumerate([(4.0, 5.0), (2.0, 2.45), (1.0, 1.45)])]
+    fill_tiles(name, free_metal, patterns)
 
 layout.write(output_file)
