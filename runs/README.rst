@@ -85,6 +85,28 @@ standard-cell area. Each run has its record beside this table.
      - 51,551
      - 1.113
      - shift_constraints.rst
+   * - 6
+     - layout of commit dc5fb5e
+     - whole sign-off
+     - +0.961
+     - 0
+     - +0.103
+     - 0
+     - 17 density markers (5)
+     - 51,467
+     - 1.113
+     - closure.rst
+   * - 7
+     - commit 5c42143
+     - whole sign-off, recorded
+     - +0.829
+     - 0
+     - +0.107
+     - 0
+     - 0 markers
+     - 51,467
+     - 1.119
+     - closure.rst, signoff_run7.txt
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -95,7 +117,11 @@ functional mode met setup (+0.961 ns) and hold (+0.103 ns). The same whole run p
 (2.125 %), power (38.8 mW), antenna, gate simulation, coverage and equivalence, and its DRC found
 only density markers.
 (4) The CMD outputs against ck_out with ideal clocks, as in (1).
+(5) Metal2 global density 34.3 % and Metal2 to Metal4 and Activ windows under 25 %. Grid and
+routing failed only because nothing failed under their pending rows any more (the I/O supply feeds
+and the ports above Metal5), and the electrical check on the MISO pad stayed open.
 
-``clock_report.txt`` is the SRAM clock-pin report of run 5 (``make clock-report``), and
-``signoff_timing.txt`` the sign-off's summary lines of run 5. ``bagley_layout.png`` is the final
-layout of run 5.
+``clock_report.txt`` is the SRAM clock-pin report of run 7 (``make clock-report``),
+``signoff_run7.txt`` the sign-off's summary lines of run 7 and ``signoff.csv`` its recorded
+figures, which later runs are held to. ``signoff_timing.txt`` holds the summary lines of run 5.
+``bagley_layout.png`` is the final layout of run 7.

@@ -1,0 +1,101 @@
+Closing the first pass
+======================
+
+The whole sign-off run of the first pass (run 4) left five classes open: metal and Activ density
+of the GDS fill, the routing check's count of the chip ports on TopMetal2, the I/O supplies without
+a feed, the MISO pad's load and the missing record. This record covers the layout changes that
+followed, run 6 on the way and run 7, the recorded whole run on commit 5c42143. The RTL is that
+of a948222 throughout. Layout figures are those of ``make final gds`` at 4 threads.
+
+Ports and I/O supplies
+----------------------
+
+The routing check counted all 48 signal ports as nets above Metal5, because each port stood on its
+pad's bond pin on TopMetal2. The pad's pin has the same shape on Metal2 to TopMetal2 at the pad's
+outer edge, so each port now stands on its Metal5 shape. IOVDD and IOVSS run only inside the
+abutted pad cells and had neither a port nor a feed. Each now has a port on the bond pin of its six
+pads. Run 6 (the layout of dc5fb5e, die 3,507.84 um) passed both items and LVS (25 of 25), and the
+sign-off notes that IOVDD and IOVSS feed no logic cell, so the IR check leaves them out.
+
+Utilization
+-----------
+
+The check of the routed layout (``make check-layout``) found 53.10 % on the layout of run 6,
+outside 52 +- 1 %. The core had been sized for the cells as placement leaves them (6 % over the
+synthesized area at scan size), while the clock tree, repair and hold buffers bring the routed cell
+area to 11.6 % over it (1,112,639 um2). The allowance is now 11.5 %, which gives a core of
+2,812.32 um and a die of 3,538.08 um. The placed design then holds 51.45 % and the routed one
+52.02 %.
+
+The die change moved every supply feed point. The sign-off configuration had them as typed
+coordinates, so the grid script now prints the feed point of each supply pad, the configuration
+names the printed points, and ``make check-sources`` fails when the two differ.
+
+Fill
+----
+
+Density was judged with the kit's density deck, run by hand on each trial GDS at 5 or 6 threads
+(about 15 minutes), before a whole run. Markers are windows of 800 um at a step of 400 um.
+
+============================================  ======  ======  ======  ======  ==========================
+Fill                                          Activ   Metal2  Metal3  Metal5  Markers
+============================================  ======  ======  ======  ======  ==========================
+run 4: 4 um squares, 1 um from wires          35.18   26.26   40.48   40.50   58 (AFil.g2, M2.j, MxFil.h)
+two passes (4 and 1.4 um), 0.6 um, old die    37.57   34.33   48.15   51.65   17 (AFil.g2, M2.j, M2 to M4)
+tiled, boxed squares, new die                 38.78   36.92   50.53   56.45   3 (M2Fil.h 2, M3Fil.h 1)
+tiled, stepped squares (806cf17)              38.55   37.97   51.58   55.36   0
+============================================  ======  ======  ======  ======  ==========================
+
+Global densities are in percent. Over the whole die at once, the fill step took the free area as
+one polygon: in the window (1200, 1200) to (2000, 2000) um it placed 12.6 % of Metal2 fill where
+the same patterns fit 15.1 % when the window was filled alone. The fill now goes tile by tile
+(200 um). The windows left after that lie in the logic band, with 11.0 % of drawn Metal2 and no
+memory. There the 1 um and 2 um squares need a gap of 2.35 um between wires when the pattern keeps
+its spacing inside its box. Stepped patterns, whose squares need only the 0.45 um clearance, raise
+that window's Metal2 fill to 17.3 % and its Metal3 fill from 10.6 % to 15.4 %. Metal5 keeps the
+boxed patterns, because the fill over the memories already brings it to 55 % of the 60 % limit.
+The Activ tile went from 23 % to 46 % Activ, which cleared the window that holds the keep-out
+(Activ 24.9 % before). The kit's filler tables (Activ, GatPoly, Metal1 to Metal5 and both top
+metals) found no marker on the final fill.
+
+Run 7
+-----
+
+Run 7 is ``signoff run signoff/bagley.toml -j 8 --record`` on commit 5c42143, whose layout is
+that of 806cf17 (45 minutes). Its verdict is SIGNOFF OPEN: 28 checks pass and the electrical check
+stays open on the MISO pad alone, under its pending row. The record check wrote 15 figures to
+``signoff.csv`` and compared nothing, as on every first record.
+
+===============================  ==========================================================
+Item                             Run 7
+===============================  ==========================================================
+setup slack, slow corner         +0.829 ns (func), +4.734 ns (shift)
+hold slack                       +0.107 ns (func, fast), +0.107 ns (shift, fast)
+clock latency, slew              2.941 ns, 60 ps
+IR drop, power                   1.71 % (20.6 mV) at 38.59 mW
+DRC, LVS                         0 markers with density; 24 of 24 items
+routing                          0 router markers, no signal above Metal5
+utilization (sign-off's)         51.43 % of the whole core, keep-out included
+mutants                          86.7 % caught over all modules, 75.0 % in control logic
+coverage                         99.39 % of lines, 97.38 % of branches
+===============================  ==========================================================
+
+The project's own checks ran on the same layout and run (``make signoff`` runs them after the
+sign-off command). Each passed, and each failing case failed as it must.
+
+===================  ===================================================================
+Check                Run 7 layout
+===================  ===================================================================
+check-clock          insertion 3.056 ns slow and 1.167 ns fast (limit 3.5), spread
+                     0.553 ns slow and 0.194 ns fast (limit 0.6), hold cells 1.58 %
+                     (1,486 cells, 17,634 um2; limit 8 %)
+check-layout         signals on Metal1 to Metal5 only, straps on Metal5, TopMetal1 and
+                     TopMetal2 only, utilization 52.02 % of the core less the keep-out
+check-em             worst Metal1 0.80 mA/um of 1 (a cell's supply pin), Metal5 0.081 of
+                     2, TopMetal2 0.80 of 16, Via1 to Via4 0.03 mA of 0.4 a cut
+check-scan           four chains of 2,441 to 2,442 flops shift at 20 MHz
+check-reset          no control output unknown after reset, RTL and routed netlist
+check-sources        the configuration's feed points are the grid's
+===================  ===================================================================
+
+The nine surviving mutants that run 7 lists are in the README.
