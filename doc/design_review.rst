@@ -74,7 +74,7 @@ figures after the clock tree are on placement wires.
      - spi (RST_N released with SCLK stopped, a register with a known reset
        value read and no register changed, again after a one-period CS_N
        pulse) and reset_rst pass. Sign-off recovery and removal pass in both
-       modes at all three corners on the routed layout (commit 2c175fc).
+       modes at all three corners on the routed layout (run 7).
    * - R5
      - The engine searches frame N from score bank 0 while bank 1 holds N + 1.
        SCORE_RESET emptied both banks, so the resent frame could overwrite
@@ -117,9 +117,10 @@ figures after the clock tree are on placement wires.
        the sign-off configuration with that reason, and IRQ has an output
        delay of 0.
      - Sign-off port slack passes in func and shift at all three corners on
-       the routed layout (commit 2c175fc). The electrical check fails on the
-       MISO pad only, whose 10 pF board load and own pin (10.35 pF) pass the
-       end of the tri-state pad's table; it stays open.
+       the routed layout (run 7). The electrical check fails on the MISO pad
+       only, whose 10 pF board load and own 0.34 pF pin (10.35 pF) pass the
+       end of its table at 10 pF. Every tri-state and bidirectional pad of
+       the kit ends its table there, so the miss stays open.
    * - R9
      - SRAM input hold is 0.85 to 1.05 ns at the slow corner, not only 0.3 to
        0.4 ns at the fast one. With 0.3 ns of SRAM pre-skew a short
@@ -130,11 +131,13 @@ figures after the clock tree are on placement wires.
        them. One on each of about 830 pins would take about 13,600 um2, 1.4%
        of cell area. Bit masks are tied except in the token store. The pre-skew
        is kept for the read path.
-     - After the clock tree on placement wires, the worst hold slack is
-       +0.154 ns at slow and +0.041 ns at fast, the SRAM clock pins arrive at 2.913 to 3.085 ns
-       against 3.215 to 3.372 ns at the flops (slow), and 225 hold cells take
-       0.32% of standard-cell area. After routing, sign-off hold is +0.103 ns
-       and hold cells take 1.14% of standard-cell area (commit 2c175fc).
+     - After the clock tree on placement wires (run 7), the worst hold slack
+       is +0.142 ns at slow and +0.019 ns at fast, the SRAM clock pins arrive
+       at 2.858 to 3.072 ns against 3.139 to 3.352 ns at the flops (slow), and
+       310 hold cells take 0.44% of standard-cell area. After routing,
+       sign-off hold is +0.107 ns and hold cells take 1.58% of standard-cell
+       area (run 7). ``make clock-report`` gives the hold slack on every
+       path into and out of each SRAM clock pin at both corners.
    * - R10
      - In shift the rck, sck and sclk trees behind their test muxes arrive
        about 1.4 ns before the clk flops, so a chain step between domains
@@ -143,8 +146,11 @@ figures after the clock tree are on placement wires.
      - The test muxes take clk from a tap of the clk tree near their domain.
        The chains are ordered by domain with a lockup latch at each change.
      - Sign-off hold in mode shift passes at all three corners on the routed
-       layout (commit 2c175fc). The scan shift simulation through every chain
-       is not yet written.
+       layout (run 7). The scan shift simulation (``make check-scan``) shifts
+       a random stream through all four chains of the routed netlist at
+       20 MHz and every bit arrives after the traced length (2,441 to 2,442
+       flops, three lockup latches in all); a copy with one chain cut fails on
+       that chain (``make check-scan-cut``).
    * - R11
      - Over a macro only Metal5 (horizontal) is free for signals, so no bus
        crosses a macro row from north to south. With the inner rows taking
@@ -153,11 +159,11 @@ figures after the clock tree are on placement wires.
      - medium
      - The inner rows leave two vertical channels of 60 to 80 um between their
        macros, below the pin centres of the outer macros.
-     - At placement the clk paths meet the slow corner with +0.23 ns, and
-       after the clock tree the worst setup slack is +0.636 ns at slow, both on
-       placement wires. Global routing ends with no overflow once the grid's
+     - At placement the clk paths meet the slow corner with +0.23 ns (run
+       5p), and after the clock tree the worst setup slack is +0.700 ns at
+       slow (run 7), both on placement wires. Global routing ends with no overflow once the grid's
        strap-to-rail via arrays are kept short, and the routed sign-off setup
-       slack is +0.961 ns.
+       slack is +0.829 ns (run 7).
    * - R12
      - A merge that improves a token leaves it in its old, worse bin, so
        replacement by bin alone can evict a token that is now better than the

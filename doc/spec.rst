@@ -822,17 +822,18 @@ LEF sizes.
      - 2,949,159
 
 The synthesized netlist holds 997,196 um2 of standard cells, with every flop
-counted at the size of its scan flop. The core is sized for that area plus 6%
-for the buffers and repair cells added in placement, 1,057,028 um2, so the core
-area is (2.949 + 1.057) / 0.52 + 0.09 = 7.794 mm2, where 0.09 mm2 is the
-keep-out. Its side of 2,791.8 um is rounded to the grid common to the cell sites
-and rows (30.24 um), which gives a core of 2,782.08 um square at 52.37%
-utilization.
+counted at the size of its scan flop. The core is sized for that area plus
+11.5% for the clock tree, repair and hold buffers that the routed layout holds,
+1,111,874 um2, so the core area is (2.949 + 1.112) / 0.52 + 0.09 = 7.900 mm2,
+where 0.09 mm2 is the keep-out. Its side of 2,810.7 um is rounded to the grid
+common to the cell sites and rows (30.24 um), which gives a core of 2,812.32 um
+square. The routed layout of run 7 holds 52.02% utilization and the placed one
+51.45%.
 
 The core lies 362.88 um inside the die edge on each side. The pads stand 140 um
 inside the edge and are 180 um deep, and the rest, rounded up to the grid, holds
-the core ring and the pad connections. The die is 3,507.84 um square. Between
-the corner cells each side is 2,867.84 um long and holds 18 pads of 80 um, with
+the core ring and the pad connections. The die is 3,538.08 um square. Between
+the corner cells each side is 2,898.08 um long and holds 18 pads of 80 um, with
 fillers between them.
 
 The process monitor keep-out is 300 x 300 um in the core's northeast corner. It
@@ -885,8 +886,8 @@ pads and the cache, the SPI and score logic beside the east pads, and the reset
 and test logic beside the north pads. The channels between outer and inner rows
 hold the read data flops of the outer macros.
 
-The four rows take 2 x 336.46 + 2 x 385.37 = 1,444 um of the 2,782 um core
-height, which leaves about 1,340 um for the band and the two channels. Over a
+The four rows take 2 x 336.46 + 2 x 385.37 = 1,444 um of the 2,812 um core
+height, which leaves about 1,370 um for the band and the two channels. Over a
 macro only Metal5 (horizontal) is free for signals, so no wire crosses a macro
 row from north to south. The inner rows are 784.48 + 685.49 + 784.48 = 2,254 um
 wide and leave two vertical channels of 60 to 80 um between their macros, below
@@ -899,10 +900,22 @@ Power
 The core ring is on TopMetal1 and TopMetal2 and is fed by the six VDD and six
 VSS pads. TopMetal1 straps run north to south and TopMetal2 straps east to west
 over the whole core, Metal5 straps cross the Metal4 supply pins of every SRAM
-and the logic rows, and Metal1 follows the cell rows. Static IR drop is at most
-3% of 1.2 V on each rail with the pads as sources, and the grid stays within the
-DC electromigration limits of the technology LEF. Signals route on Metal1 to
-Metal5 only.
+and the logic rows, and Metal1 follows the cell rows. Where the ring does not
+reach a supply pad by itself, the core straps in front of the pad are extended
+into its supply bus. Static IR drop is at most 3% of 1.2 V on each rail, fed at
+the point 10 um inside each supply pad on the strap that enters it, and the
+grid stays within the DC electromigration limits of the technology LEF. The
+I/O supplies IOVDD and IOVSS run only in the pad ring and have their ports on
+the bond pins of their pads.
+
+Signals route on Metal1 to Metal5 only. Each signal port stands on the Metal5
+shape of its pad's pin, the highest signal layer, which the pad's own stack
+joins to its bond opening on TopMetal2.
+
+The GDS holds the kit's seal ring and the fill. Activ and GatPoly fill stand
+only where no cell, macro or pad stands, and metal fill keeps 0.45 um from
+every wire and off the memories (Metal1 to Metal4) and pads. Nothing is filled
+over the keep-out, which stays empty for the process monitor.
 
 
 Clock tree
@@ -948,20 +961,20 @@ are estimates on placement wires, before routing.
    :header-rows: 1
    :widths: 50 50
 
-   * - After the clock tree, placement wires
+   * - After the clock tree, placement wires (run 7)
      - Value
    * - Flop clock arrival, slow / fast
-     - 3.215 to 3.372 ns / 1.317 to 1.423 ns
+     - 3.139 to 3.352 ns / 1.314 to 1.444 ns
    * - SRAM clock pin arrival, slow
-     - 2.913 to 3.085 ns
+     - 2.858 to 3.072 ns
    * - Spread of arrival (skew), slow / fast
-     - 0.458 ns / 0.194 ns
+     - 0.494 ns / 0.230 ns
    * - Hold delay cells
-     - 225, 0.32% of standard-cell area
+     - 310, 0.44% of standard-cell area
    * - Worst setup slack, slow
-     - +0.636 ns
+     - +0.700 ns
    * - Worst hold slack, slow / fast
-     - +0.154 ns / +0.041 ns
+     - +0.142 ns / +0.019 ns
 
 
 Margins
