@@ -145,11 +145,15 @@ check-clock: $(FINAL)/bagley_chip.odb
 	    || { grep -E ' (pass|FAIL) |^Error' $(FINAL)/check_clock.log; exit 1; }
 	@grep -E ' (pass|FAIL) ' $(FINAL)/check_clock.log
 
-# the same check must fail with an insertion limit below what the tree reaches
+# the same check must fail on each figure once its limit lies below what the tree reaches
 check-clock-tight: $(FINAL)/bagley_chip.odb
-	@if CHECK_ODB=$< CHECK_INSERTION=2.0 $(call layout,tests/check_clock.tcl,$(FINAL)/check_clock_tight.log); then \
-	    echo "the check passed an insertion over its limit"; exit 1; fi
-	@grep -E 'insertion +FAIL  slow corner' $(FINAL)/check_clock_tight.log
+	@if CHECK_ODB=$< CHECK_INSERTION=2.0 CHECK_SPREAD=0.3 CHECK_HOLD_SHARE=1.0 \
+	    $(call layout,tests/check_clock.tcl,$(FINAL)/check_clock_tight.log); then \
+	    echo "the check passed figures over their limits"; exit 1; fi
+	@grep -E ' FAIL ' $(FINAL)/check_clock_tight.log
+	@grep -qE 'insertion +FAIL  slow corner' $(FINAL)/check_clock_tight.log
+	@grep -qE 'spread +FAIL  slow corner' $(FINAL)/check_clock_tight.log
+	@grep -qE 'hold_cells +FAIL ' $(FINAL)/check_clock_tight.log
 
 # hand-off views
 HANDOFF ?= build/handoff

@@ -40,15 +40,18 @@ check-layout:
 	    || tail -n 5 $(LAYOUT_BUILD)/check_layout.log; exit 1; }
 	@grep -E ' (pass|FAIL) |failed' $(LAYOUT_BUILD)/check_layout.log
 
-# the same check must fail on a copy with one signal wire moved to TopMetal1 and one strap to Metal4
+# the same check must fail on a copy with one signal wire moved to TopMetal1, one strap to Metal4
+# and the rows below 1000 um taken out, which shrinks the core
 check-layout-bad:
 	@mkdir -p $(LAYOUT_BUILD)/bad
 	awk '/^NETS /{ nets = 1 } /^END NETS/ { nets = 0 } /^SPECIALNETS /{ special = 1 } /^END SPECIALNETS/ { special = 0 } \
+	    /^UNITS DISTANCE MICRONS/ { units = $$4 } /^ROW / && $$5 < 1000 * units { next } \
 	    nets && !wire && /NEW Metal3 \( [0-9]+ [0-9]+ \) \(/ { sub(/NEW Metal3/, "NEW TopMetal1"); wire = 1 } \
 	    special && !strap && /Metal5 [0-9]+ \+ SHAPE STRIPE \( [0-9]+ [0-9]+ \) \(/ { sub(/Metal5/, "Metal4"); strap = 1 } \
 	    { print }' $(LAYOUT_DEF) > $(LAYOUT_BUILD)/bad/bagley_chip.def
 	@if $(CHECK_LAYOUT) --def $(LAYOUT_BUILD)/bad/bagley_chip.def > $(LAYOUT_BUILD)/check_layout_bad.log 2>&1; then \
-	    echo "the check passed a signal wire on TopMetal1 and a strap on Metal4"; exit 1; fi
+	    echo "the check passed a signal wire on TopMetal1, a strap on Metal4 and a smaller core"; exit 1; fi
 	@grep FAIL $(LAYOUT_BUILD)/check_layout_bad.log
 	@grep -qE '^signal layers +FAIL  1 wires or vias outside .*, first TopMetal1 ' $(LAYOUT_BUILD)/check_layout_bad.log
 	@grep -qE '^strap layers +FAIL  1 supply wires off .*, first STRIPE Metal4 ' $(LAYOUT_BUILD)/check_layout_bad.log
+	@grep -qE '^utilization +FAIL  ' $(LAYOUT_BUILD)/check_layout_bad.log
