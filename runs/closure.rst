@@ -80,6 +80,9 @@ mutants                          86.7 % caught over all modules, 75.0 % in contr
 coverage                         99.39 % of lines, 97.38 % of branches
 ===============================  ==========================================================
 
+The level has no partitions, so its flat timing is the sign-off's own slack check on the whole
+layout, and no separate flat timing across a hierarchy was run.
+
 The project's own checks ran on the same layout and run (``make signoff`` runs them after the
 sign-off command). Each passed, and each failing case failed as it must.
 
