@@ -81,7 +81,8 @@
       "+test=reset_engine +case=basic +dq_gaps=30 +rck_phase=5",
       "+test=reset_score +case=basic +sck_phase=15",
       "+test=spi +case=basic +dq_gaps=10 +rck_phase=7.5",
-      "+test=score_port +case=basic +sd_jitter +dq_jitter"
+      "+test=score_port +case=basic +sd_jitter +dq_jitter",
+      "+test=record_race +case=basic"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1176,6 +1176,109 @@ module bagley_tb;
         end
     endtask
 
+    // a WLR_POP that meets the first record written into an empty queue either drains it or
+    // is ignored. Frame 2 of the case starts from a clk-aligned RUN after ENGINE_RESET in every
+    // pass, so its first record comes at the cycle that the IRQ of the first pass gives. The
+    // first pass pops early in the sweep, and the next two pop 1 and 2 cycles after the
+    // record write, while the read-out still moves to the new record.
+    real       race_offset = 0.0;
+    integer    race_drained = 0;
+    integer    race_ignored = 0;
+
+    task automatic race_pass(input reg timing, input integer step, input reg last);
+        reg [31:0] value;
+        reg [31:0] count;
+        real       pop_time;
+        integer    written;
+
+        // ENGINE_RESET, then frames 0 and 1 as usual
+        where = $sformatf("%s/%s pass at %0d cycles", test_name, case_name, step);
+        reg_write(CTRL, 32'h2);
+        reg_read(STATUS, value);
+        while (value[1])
+            reg_read(STATUS, value);
+        restart_case();
+        if (timing)
+            send_frame(0);
+        wait_bank_full();
+        start_frame(0);
+        send_frame(1);
+        wait_frame_done();
+        finish_frame(0);
+        wait_bank_full();
+        start_frame(1);
+        send_frame(2);
+        wait_frame_done();
+        finish_frame(1);
+
+        // frame 2, with the IRQ on its first record and frame 0 of the next pass on its way
+        wait_bank_full();
+        drain_policy = DRAIN_AT_END;
+        reg_write(IRQ_ENABLE, 32'h2);
+        align_run = 1'b1;
+        start_frame(2);
+        align_run = 1'b0;
+        where = $sformatf("%s/%s frame 2, pop at %0d cycles", test_name, case_name, step);
+        staged_address = WLR_POP;
+        staged_data = 32'd0;
+        -> staged_go;
+        wait (u_spi.staged);
+        if (!timing) begin
+            pop_time = run_edge_time + race_offset + step * period_ns + 3.0;
+            if (pop_time < $realtime)
+                fail($sformatf("WLR_POP point %0.1f ns is already past", pop_time));
+            else
+                #(pop_time - $realtime);
+        end
+        u_spi.stage_go = 1'b1;
+        wait (!u_spi.busy);
+        if (!last)
+            send_frame(0);
+        wait (irq_rises != irq_before);
+        if (timing)
+            race_offset = irq_time - run_edge_time;
+        else if (irq_time - run_edge_time > race_offset + 0.5 || irq_time - run_edge_time < race_offset - 0.5)
+            fail($sformatf("first record IRQ %0.1f ns after RUN, %0.1f ns in the first pass",
+                           irq_time - run_edge_time, race_offset));
+        reg_read(IRQ_STATUS, value);
+        while (!value[0])
+            reg_read(IRQ_STATUS, value);
+        irq_time = $realtime;
+        reg_write(IRQ_ENABLE, 32'h1);
+
+        // the pop took the first record of the frame or none
+        written = expected(2, 19);
+        reg_read(WLR_COUNT, count);
+        count = count & 32'h7FF;
+        if (count == written - 1) begin
+            race_drained = race_drained + 1;
+            record_index = record_index + 1;
+        end else if (count == written) begin
+            race_ignored = race_ignored + 1;
+        end else begin
+            fail($sformatf("WLR_COUNT %0d after frame 2 of %0d records", count, written));
+        end
+        finish_frame(2);
+        drain_policy = DRAIN_CONTINUOUS;
+    endtask
+
+    task automatic test_record_race();
+        integer    step;
+        configure();
+        if (frames < 3 || expected(1, 19) == 0 || expected(2, 19) == 0)
+            fail("the race test needs records in frames 1 and 2");
+        stop_on_failure();
+        frames = 3;
+        records_total = records_through(2);
+        race_pass(1'b1, 0, 1'b0);
+        for (step = -6; step <= -5; step = step + 1)
+            race_pass(1'b0, step, step == -5);
+        $display("%s/%s: WLR_POP drained the first record in %0d passes, ignored in %0d",
+                 test_name, case_name, race_drained, race_ignored);
+        if (race_drained == 0 || race_ignored == 0)
+            fail("the WLR_POP passes did not cross the first record");
+    endtask
+
     // SPI framing, CS_N, IRQ enable and status
     task automatic expect_unchanged(input string step);
         where = $sformatf("%s/%s %s", test_name, case_name, step);
@@ -1414,6 +1517,7 @@ module bagley_tb;
             "reset_score":  test_reset_score();
             "spi":          test_spi();
             "score_port":   test_score_port();
+            "record_race":  test_record_race();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 

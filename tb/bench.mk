@@ -19,7 +19,7 @@ KIT_MODELS := \
 	$(KIT_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
 
 BENCH_RUNS := workload three_arc full_bank alias_bignode records long_costs \
-	reset_rst reset_engine reset_score spi score_port
+	reset_rst reset_engine reset_score spi score_port record_race
 
 ARGS_workload      := +case=workload +dq_gaps=25 +rck_phase=5
 ARGS_three_arc     := +case=three_arc +dq_gaps=40 +gap_seed=3 +dq_jitter +sck_phase=5
@@ -32,6 +32,7 @@ ARGS_reset_engine  := +test=reset_engine +case=basic +dq_gaps=30 +rck_phase=5
 ARGS_reset_score   := +test=reset_score +case=basic +sck_phase=15
 ARGS_spi           := +test=spi +case=basic +dq_gaps=10 +rck_phase=7.5
 ARGS_score_port    := +test=score_port +case=basic +sd_jitter +dq_jitter
+ARGS_record_race   := +test=record_race +case=basic
 
 BENCH_BINARY := $(BENCH_DIR)/Vbagley_tb
 
