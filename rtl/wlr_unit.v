@@ -279,7 +279,9 @@ module wlr_unit (
         end else if (engine_clear) begin
             pending <= 1024'd0;
         end else begin
-            pending <= (pending & ~pop_bit) | store_bit;
+            // A record is counted one cycle before its pending bit is set, so a pop in that
+            // cycle must also clear the bit being set.
+            pending <= (pending | store_bit) & ~pop_bit;
         end
     end
 
