@@ -11,9 +11,9 @@ specification.
 The last column gives each test or run and its outcome. Bench runs are given by
 name and flow runs by the check they make. Each bench run compares every
 frame's registers and word-link records with the reference model, and all
-eleven pass (workload, three_arc, full_bank, alias_bignode, records,
-long_costs, reset_rst, reset_engine, reset_score, spi and score_port). Flow
-figures after the clock tree are on placement wires.
+twelve pass (workload, three_arc, full_bank, alias_bignode, records,
+long_costs, reset_rst, reset_engine, reset_score, spi, score_port and
+record_race). Flow figures after the clock tree are on placement wires.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +97,9 @@ figures after the clock tree are on placement wires.
      - records (a token alive across more than 1,024 records with its
        backtrace compared, and a host that does not drain, checking the stop
        and its release) passes.
+       record_race (a WLR_POP early in the sweep and 1 and 2 cycles after the
+       first record of an empty queue) failed on the frozen RTL, whose pop
+       left that record pending, and passes since the fix of d7ccc08.
    * - R7
      - Epsilon removal copies a back-off state's arcs onto every node that
        reached it, so word-history nodes carry about 1,200 arcs, which an

@@ -688,6 +688,10 @@ and the host must allow for each.
    * - A WLR_POP in the cycle of a record write
      - Both take effect and WLR_COUNT is unchanged, unless WLR_COUNT was 0, in
        which case the pop is ignored.
+   * - A WLR_POP in the first cycles after a record is written into an empty
+       queue, while the readout still moves to it
+     - The pop drains that record. WLR_COUNT returns to 0 and the record is
+       never read back.
    * - A SPI read of a counter while it counts
      - The value is one the counter held in a single clk cycle shortly after
        the 8th rising SCLK edge, never a mix of two values.

@@ -101,4 +101,39 @@ check-reset          no control output unknown after reset, RTL and routed netli
 check-sources        the configuration's feed points are the grid's
 ===================  ===================================================================
 
-The nine surviving mutants that run 7 lists are in the README.
+Surviving mutants and a fault found
+-----------------------------------
+
+Run 7 listed nine faults that no bench run caught. Each was read against the RTL and tried as a
+mutant copy of the RTL in the bench. One is now caught by the new run record_race; the other eight
+cannot change anything seen at the ports or in a register, and stay as survivors:
+
+===========  ======================================  =================================================
+Survivor     Fault                                   Outcome
+===========  ======================================  =================================================
+105          WLR_HEAD does not move to a record      caught by record_race: a WLR_POP 2 cycles after
+             written into an empty queue             the write clears the wrong slot
+9            the engine clock gate's test enable     none: the gated registers hold by their own
+             inverted, so the gate never closes      enables, and arc_timer is cleared at frame start
+                                                     and read only when an arc is taken
+11, 104      ahead_valid (token reader) and          none: both load 0 on the first clk edge while
+             expand_start (engine) without reset     the synchronized reset holds, since clk runs then
+12           bit 3 of the frame divider's reload     none: the count still takes 16 steps and is read
+             inverted                                only as equal to 1
+29           head_pending stuck at 0 in the head     none: with the head pending the branch writes the
+             advance                                 same head back
+91           the sweep guard's hold condition stuck  none: sweep_done is already 0 in both cycles that
+             at 0                                    the guard covers
+97           read1_follow's clear stuck at 0         none: read1_follow counts only through
+                                                     read2_follow with read2_valid, and both valid
+                                                     flags are cleared in those cycles
+103          fetch_void inverted (its reset value)   none: it is read only with fetch_wait, which
+                                                     follows the fetch_start that clears it
+===========  ======================================  =================================================
+
+While record_race was written, a pop 1 cycle after the first record of an empty queue was found to
+lower WLR_COUNT and leave the record pending, so the next record read back with the old record's
+WLR_WORD and WLR_INFO (record 3: expected 040004ce, seen 0400205d). A record is counted one cycle
+before its pending bit is set, and the store set the bit again in the cycle of the pop. Commit
+d7ccc08 clears the bit being stored when a pop meets it, the one RTL change since the freeze, and
+record_race runs both pop positions.
