@@ -40,69 +40,112 @@ remove_fillers
 global_route -start_incremental
 
 # clock buffers over the fanout limit of 8, where the memory clock buffers were hung on a branch:
-# a twin of the driver, on the same input, takes the loads beyond the limit, memory buffers first
+# a twin of the driver, on the same input, takes the loads beyond the limit, memory buffers first.
+# A twin is one more load on the net above, so the search repeats until no clock net is over.
 set max_fanout 8
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } else {
-            lappend loads $iterm
+set twins 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
         }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $max_fanout || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set loads [lsort -command {apply {{a b} {
+            expr {[string match sram_clock_* [[$b getInst] getName]] - [string match sram_clock_* [[$a getInst] getName]]}
+        }}} $loads]
+        incr twins
+        set twin [odb::dbInst_create $block [$driver getMaster] "clock_twin_$twins"]
+        $twin setLocation {*}[$driver getLocation]
+        $twin setPlacementStatus PLACED
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        set twin_net [odb::dbNet_create $block "clock_twin_net_$twins"]
+        $twin_net setSigType CLOCK
+        [$twin findITerm X] connect $twin_net
+        foreach iterm [lrange $loads 0 end-$max_fanout] {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        incr added
+        puts "eco: [$driver getName] drove [llength $loads] clock pins, its twin takes [expr {[llength $loads] - $max_fanout}]"
     }
-    if {$driver eq "" || [llength $loads] <= $max_fanout || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        continue
+    if {!$added} {
+        break
     }
-    set loads [lsort -command {apply {{a b} {
-        expr {[string match sram_clock_* [[$b getInst] getName]] - [string match sram_clock_* [[$a getInst] getName]]}
-    }}} $loads]
-    set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_twin"]
-    $twin setLocation {*}[$driver getLocation]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm X] connect $twin_net
-    foreach iterm [lrange $loads 0 end-$max_fanout] {
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    puts "eco: [$driver getName] drove [llength $loads] clock pins, its twin takes [expr {[llength $loads] - $max_fanout}]"
 }
 global_connect
 
 # Memory clock pins that lead the latest clk flop by more than the spread target get a weaker clock
-# buffer, one size a round. The target keeps 30 ps of the specification's 0.6 ns for extraction.
+# buffer, one size a round. The target keeps 30 ps of the specification's 0.6 ns for extraction. A
+# weaker buffer that would slow the pin's edge past 0.5 ns is taken back, since the memories allow
+# 0.595 ns at the slow corner, and a delay cell goes ahead of the buffer instead, a longer one each
+# round, so that the buffer keeps the pin's edge.
 set spread_target 0.57
+set memory_slew_limit 0.5
 set weaker {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
+set longer {{} sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set flop_pins {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm SCE] ne "NULL" && [scan_clock $inst] eq {clk 0}} {
         lappend flop_pins [get_pins [$inst getName]/CLK]
     }
 }
+proc pin_slew {pin} {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
 for {set round 0} {$round < 3} {incr round} {
     set latest [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
     set weakened 0
+    set delayed 0
     foreach inst [$block getInsts] {
-        if {![string match sram_clock_* [$inst getName]]} {
+        if {![string match sram_clock_* [$inst getName]] || [string match *_delay [$inst getName]]} {
             continue
         }
         set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         set pin [get_pins [[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]]
+        if {$latest - [get_property $pin arrival_max_rise] <= $spread_target} {
+            continue
+        }
         set master [[$inst getMaster] getName]
-        if {$latest - [get_property $pin arrival_max_rise] > $spread_target && [dict exists $weaker $master]} {
+        if {[dict exists $weaker $master]} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $weaker $master]]
-            incr weakened
+            if {[pin_slew $pin] <= $memory_slew_limit} {
+                incr weakened
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        set delay [$block findInst "[$inst getName]_delay"]
+        if {$delay eq "NULL"} {
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $longer 1]] "[$inst getName]_delay"]
+            $delay setLocation {*}[$inst getLocation]
+            $delay setPlacementStatus PLACED
+            set delayed_net [odb::dbNet_create $block "[$inst getName]_delayed"]
+            $delayed_net setSigType CLOCK
+            [$delay findITerm A] connect [[$inst findITerm A] getNet]
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $delayed_net
+            [$delay findITerm X] connect $delayed_net
+            incr delayed
+        } elseif {[dict exists $longer [[$delay getMaster] getName]]} {
+            $delay swapMaster [[ord::get_db] findMaster [dict get $longer [[$delay getMaster] getName]]]
+            incr delayed
         }
     }
-    puts [format "eco: latest clk flop at %.3f ns, %d memory clock buffers weakened" $latest $weakened]
-    if {!$weakened} {
+    puts [format "eco: latest clk flop at %.3f ns, %d memory clock buffers weakened, %d delayed" \
+        $latest $weakened $delayed]
+    if {!$weakened && !$delayed} {
         break
     }
 }
