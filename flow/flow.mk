@@ -147,7 +147,7 @@ check-clock: $(FINAL)/bagley_chip.odb
 
 # the same check must fail on each figure once its limit lies below what the tree reaches
 check-clock-tight: $(FINAL)/bagley_chip.odb
-	@if CHECK_ODB=$< CHECK_INSERTION=2.0 CHECK_SPREAD=0.3 CHECK_HOLD_SHARE=1.0 \
+	@if CHECK_ODB=$< CHECK_INSERTION=2.0 CHECK_SPREAD=0.3 CHECK_HOLD_SHARE=0.1 \
 	    $(call layout,tests/check_clock.tcl,$(FINAL)/check_clock_tight.log); then \
 	    echo "the check passed figures over their limits"; exit 1; fi
 	@grep -E ' FAIL ' $(FINAL)/check_clock_tight.log
