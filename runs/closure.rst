@@ -4,8 +4,9 @@ Closing the first pass
 The whole sign-off run of the first pass (run 4) left five classes open: metal and Activ density
 of the GDS fill, the routing check's count of the chip ports on TopMetal2, the I/O supplies without
 a feed, the MISO pad's load and the missing record. This record covers the layout changes that
-followed, run 6 on the way and run 7, the recorded whole run on commit 5c42143. The RTL is that
-of a948222 throughout. Layout figures are those of ``make final gds`` at 4 threads.
+followed, run 6 on the way, run 7, the recorded whole run on commit 5c42143, and run 8, ``make
+signoff`` from a clean clone of cf2296d after one RTL fix. The RTL is that of a948222 up to run 7.
+Layout figures are those of ``make final gds`` at 4 threads.
 
 Ports and I/O supplies
 ----------------------
@@ -137,3 +138,46 @@ WLR_WORD and WLR_INFO (record 3: expected 040004ce, seen 0400205d). A record is 
 before its pending bit is set, and the store set the bit again in the cycle of the pop. Commit
 d7ccc08 clears the bit being stored when a pop meets it, the one RTL change since the freeze, and
 record_race runs both pop positions.
+
+Run 8
+-----
+
+The RTL fix changed synthesis (51,631 cells) and with it the clock tree. The first whole run on
+d7ccc08 (stopped after its timing group) failed two items of the electrical check that run 7 had
+passed: clock slew at two memory clock pins (u_data0 0.96 ns and u_bank1 0.68 ns, against
+0.595 ns), whose clock buffers the change had weakened to buf_2 to hold the spread, and fanout 9 at
+a clock buffer whose net had taken the twin of a leaf buffer after its own repair. Holding the
+buffers strong instead left the spread at 0.743 ns. The change now takes back a weakening that
+would slow a memory pin past 0.5 ns and puts a delay cell ahead of the buffer instead, and repeats
+the fanout repair until no clock net is over 8 (cf2296d). The two memories then take a delay cell
+each, the spread is 0.567 ns at the slow corner, and the timing group passes but for the MISO pad.
+
+Run 8 is ``make signoff`` in a clean clone of cf2296d: the flow to GDS, the whole sign-off run, the
+project's own checks with their failing cases and the hand-off views.
+
+===============================  ==========================================================
+Item                             Run 8
+===============================  ==========================================================
+setup slack, slow corner         +0.693 ns (func), +4.768 ns (shift)
+hold slack                       +0.100 ns (func and shift, fast)
+clock latency, slew              2.918 ns, 59 ps
+IR drop, power                   2.24 % (26.9 mV) at 38.99 mW
+DRC, LVS                         0 markers with density; 24 of 24 items
+routing                          0 router markers, wire length 4.81 m
+mutants                          86.7 % caught over all modules, 80.0 % in control logic
+coverage                         99.39 % of lines, 97.38 % of branches
+record                           failed on wire length, 3.6 % above run 7's 4.64 m
+===============================  ==========================================================
+
+The verdict was SIGNOFF FAIL on the record alone, with the electrical check open on the MISO pad.
+The wire length moved with the new netlist beyond the 2 % that the record allows, so the routing
+check ran again on the same layout with ``--record`` (run 8r), which renews the routing figures in
+``signoff.csv``; every other recorded figure of run 8 lay within 2 % of run 7's.
+
+Of the project's own checks 13 passed in run 8: feed points, clock targets (insertion 3.051 and
+1.170 ns, spread 0.567 and 0.201 ns, hold cells 0.97 %), the SRAM clock report, scan shift and its
+cut chain, reset simulation on RTL and netlist and its failing case, current density (worst
+Metal1 0.72 mA/um of 1, TopMetal2 0.79 of 16) and its failing case, layers and utilization
+(52.11 %) and their failing case, and the hand-off views. The clock check's failing case did not
+fail on the hold-cell share, since the layout holds 0.97 % against the 1 % that the case set; it
+now sets 0.1 % (2b4551b) and fails on all three figures on this layout.

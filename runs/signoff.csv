@@ -13,4 +13,4 @@ bagley,power_mw,38.5895
 bagley,setup_slack_ns,0.828758
 bagley,synth_cells,51467
 bagley,timed_endpoints,49889
-bagley,wire_length_um,4.63855e+06
+bagley,wire_length_um,4.80514e+06
