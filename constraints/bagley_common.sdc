@@ -10,6 +10,8 @@ set_timing_derate -late -net_delay 1.05
 # board
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
+# the kit's tri-state pads are characterized to 10 pF including their own pin
+set_load 9.5 [get_ports MISO]
 
 # RST_N is asynchronous. It is released through two-flop synchronizers in clk, rck and sck, and
 # the SPI logic leaves reset only when CS_N falls, so only its delay to the pins is bounded.

@@ -87,12 +87,14 @@ name = ["SD*"]
 modes = ["func"]
 input_ns = [2.0, 9.0]
 
-# SPI: MISO valid 12 ns after SCLK falls, captured on the next rise at 25 MHz
+# SPI: MISO valid 12 ns after SCLK falls, captured on the next rise at 25 MHz. The board may load
+# MISO with 9.5 pF at most, since the kit's tri-state pads are characterized to 10 pF including
+# their own pin.
 [[timing.port]]
 name = ["MISO"]
 modes = ["func"]
 output_ns = [0.0, 8.0]
-load_ff = 10000
+load_ff = 9500
 
 # SPI inputs change 0 to 10 ns after SCLK falls (constrained against the falling edge)
 [[timing.port]]
@@ -117,6 +119,12 @@ load_ff = 10000
 
 # scan shift: tester applies inputs 10 ns after the edge, strobes outputs 10 ns before the next
 [[timing.port]]
+name = ["MISO"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 9500
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
@@ -127,3 +135,10 @@ load_ff = 10000
 [[goal]]
 figure = "bench_hit_arcs_per_kcycle"
 min = 990
+
+# outline frozen with the RTL: the 3,538.08 um square die whose core holds the design at 52 %
+# utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12400000
+max = 12520000

@@ -101,7 +101,7 @@ lib = { slow = "$pads/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$pads/
 # board load on the output pads
 [[timing.macro_pin]]
 name = ["u_pad_CK_OUT/pad", "u_pad_CMD_*/pad", "u_pad_MISO/pad", "u_pad_IRQ/pad", "u_pad_SCAN_OUT_*/pad"]
-reason = "the board's 10 pF exceeds every output pad's Liberty limit (2.63 pF for the 30 mA pad at the slow corner) and lies within its delay tables"
+reason = "the board's 10 pF (9.5 pF on MISO) exceeds every output pad's Liberty limit (2.63 pF for the 30 mA pad at the slow corner) and lies within its delay tables"
 
 # supply feeds 10 um inside the VDD and VSS pads, on the straps that enter them, as the grid script
 # prints them (make check-sources compares the two)
