@@ -230,18 +230,22 @@ place_on_grid $records [expr {$core_right - $macro_margin - [macro_height $recor
     [expr {$band_middle - [macro_width $records] / 2}] R270
 puts [format "floorplan: band %.1f um high between the inner rows" [expr {$north_inner_pins - $south_inner_pins}]]
 
-# process monitor keep-out: no rows, cells, wires or straps below TopMetal1
+# process monitor keep-out: no rows, cells, wires, straps or vias on any layer. The grid stops its
+# straps at the obstructions, and the monitor takes its supplies from the core ring beside it.
 set keepout [lmap value [list $keepout_left $keepout_left $core_right $core_right] {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$keepout
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
 # slivers of rows between a halo and the core edge would hold rails that no strap reaches
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 30.0
+
+# rows end a micron short of the keep-out, since a cell's well and implant reach past its outline
+set row_end [expr {[lindex $keepout 0] - round(1.0 * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] > [lindex $keepout 1] && [$box xMax] > [lindex $keepout 0]} {
-        set sites [expr {([lindex $keepout 0] - [$box xMin]) / [[$row getSite] getWidth]}]
+    if {[$box yMax] > [lindex $keepout 1] && [$box xMax] > $row_end} {
+        set sites [expr {($row_end - [$box xMin]) / [[$row getSite] getWidth]}]
         set origin [$row getOrigin]
         set name [$row getName]
         set orientation [$row getOrient]

@@ -93,6 +93,8 @@ def read_def(path):
         for line in source:
             if line.startswith('UNITS DISTANCE MICRONS'):
                 design['dbu'] = int(line.split()[3])
+            elif line.startswith('DIEAREA'):
+                design['die'] = [int(value) for value in re.findall(r'-?\d+', line)]
             elif line.startswith('ROW '):
                 words = line.split()
                 step = [int(value) for value in words[11:13]] if 'STEP' in words else [0, 0]
@@ -123,11 +125,60 @@ def location(points, dbu):
     return f'({int(points[0][0]) / dbu:.2f}, {int(points[0][1]) / dbu:.2f})'
 
 
+def keepout_shapes(path, square, die):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        return False, f'{len(tops)} top cells in {path}'
+    top = tops[0]
+
+    # the seal ring stands on the die's edge, so the GDS outline must be the DEF's die
+    outline = top.dbbox()
+    offsets = [abs(value - expected) for value, expected in
+               zip((outline.left, outline.bottom, outline.right, outline.top), die)]
+    if max(offsets) > 1.0:
+        return False, f'GDS outline {outline} is not the DEF die {die}'
+
+    # a boundary marker that spans the whole die (the top cell's and the seal ring's) is no shape in
+    # the square
+    window = kdb.DBox(*square)
+    inside = kdb.Region(window.to_itype(layout.dbu))
+    die_box = kdb.DBox(*die)
+    found = []
+    layers = markers = 0
+    for index in layout.layer_indexes():
+        layers += 1
+        shapes = kdb.Region()
+        texts = 0
+        iterator = top.begin_shapes_rec_overlapping(index, window)
+        while not iterator.at_end():
+            shape = iterator.shape()
+            box = shape.dbbox().transformed(iterator.dtrans())
+            if shape.is_text():
+                texts += inside.interacting(kdb.Region(box.enlarged(0.001, 0.001).to_itype(layout.dbu))).count()
+            elif box.enlarged(1.0, 1.0).contains(die_box.p1) and box.enlarged(1.0, 1.0).contains(die_box.p2):
+                markers += 1
+            elif shape.is_box() or shape.is_polygon() or shape.is_path():
+                shapes.insert(shape.polygon.transformed(iterator.trans()))
+            iterator.next()
+        count = (shapes & inside).count()
+        if count or texts:
+            found.append(f'{layout.get_info(index)} {count} shapes {texts} texts')
+    where = f'{square[2] - square[0]:.0f} x {square[3] - square[1]:.0f} um at ({square[0]:.2f}, {square[1]:.2f})'
+    if found:
+        return False, f'{len(found)} layers with shapes in the {where}: ' + ', '.join(found)
+    return True, f'no shape on any of {layers} layers in the {where} ({markers} die outlines not counted)'
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--tech-lef', required=True)
     parser.add_argument('--cell-lef', action='append', default=[])
+    parser.add_argument('--gds', required=True)
     args = parser.parse_args()
 
     layers, lef_vias = read_tech(args.tech_lef)
@@ -225,6 +276,7 @@ def main():
         elif sites[site]['class'][:1] == ('CORE',):
             width, height = (round(size * dbu) for size in sites[site]['size'])
             boxes.append((x, y, x + (columns - 1) * step_x + width, y + (rows - 1) * step_y + height))
+    core = None
     if missing or not boxes:
         text = f'no LEF for {" ".join(sorted(missing))}' if missing else 'no core rows in the DEF'
         result('utilization', False, text)
@@ -236,6 +288,17 @@ def main():
         result('utilization', abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                f'{100 * utilization:.2f} %, {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} asked '
                f'(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core less keep-out {core_area:.0f} um2)')
+
+    # process monitor keep-out in the core's northeast corner, empty on every layer of the GDS
+    if core is None:
+        result('keep-out', False, 'no core rows in the DEF')
+    elif 'die' not in design:
+        result('keep-out', False, 'no DIEAREA in the DEF')
+    else:
+        square = [core[2] / dbu - KEEPOUT, core[3] / dbu - KEEPOUT, core[2] / dbu, core[3] / dbu]
+        die = [value / dbu for value in design['die'][:2] + design['die'][-2:]]
+        ok, text = keepout_shapes(args.gds, square, die)
+        result('keep-out', ok, text)
 
     print(f'{failures} failed')
     return 1 if failures else 0
