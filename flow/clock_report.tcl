@@ -98,5 +98,50 @@ foreach corner {slow fast} {
             [span $capture_insertions] [worst $capture_slacks]]
     }
 }
+
+# the memories' lead over the flops takes setup from the paths into a memory and gives it to its
+# read paths
+puts $report ""
+puts $report "slow corner setup"
+puts $report [format "%-46s %9s  %-23s %9s" "memory clock pin" lead "paths into the memory" "read paths"]
+set flop_insertions {}
+foreach pin [get_pins */CLK] {
+    if {[get_property $pin is_register_clock] && "clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        lappend flop_insertions [insertion $pin slow]
+    }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_insertions] / [llength $flop_insertions]}]
+foreach {inst clock_pin} $memory_pins {
+    set name [$inst getName]
+    set port [string index $clock_pin 0]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || $pin_name eq $clock_pin || ![string match "${port}_*" $pin_name]} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend inputs [get_pins $name/$pin_name]
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs [get_pins $name/$pin_name]
+        }
+    }
+    set into {}
+    set read {}
+    if {[llength $inputs]} {
+        foreach path [find_timing_paths -to $inputs -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1] {
+            lappend into [get_property $path slack]
+        }
+    }
+    if {[llength $outputs]} {
+        foreach path [find_timing_paths -through $outputs -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1] {
+            lappend read [get_property $path slack]
+        }
+    }
+    puts $report [format "%-46s %6.3f ns  %23s %9s" $name/$clock_pin \
+        [expr {$flop_mean - [insertion [get_pins $name/$clock_pin] slow]}] [worst $into] [worst $read]]
+}
+puts $report [format "lead against the mean clk flop insertion of %.3f ns" $flop_mean]
 close $report
 puts "clock report: [expr {[llength $memory_pins] / 2}] memory clock pins written to $::env(CLOCK_REPORT)"

@@ -87,11 +87,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
 global_connect
 
 # Memory clock pins that lead the latest clk flop by more than the spread target get a weaker clock
-# buffer, one size a round. The target keeps 30 ps of the specification's 0.6 ns for extraction. A
-# weaker buffer that would slow the pin's edge past 0.5 ns is taken back, since the memories allow
-# 0.595 ns at the slow corner, and a delay cell goes ahead of the buffer instead, a longer one each
-# round, so that the buffer keeps the pin's edge.
-set spread_target 0.57
+# buffer, one size a round. The target keeps 0.1 ns of the specification's 0.6 ns in hand and 30 ps
+# for extraction. A weaker buffer that would slow the pin's edge past 0.5 ns is taken back, since
+# the memories allow 0.595 ns at the slow corner, and a delay cell goes ahead of the buffer instead,
+# a longer one each round, so that the buffer keeps the pin's edge.
+set spread_target 0.47
 set memory_slew_limit 0.5
 set weaker {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
 set longer {{} sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -68,8 +68,9 @@ set trunk_buffer sg13g2_buf_16
 set trunk_step 450.0
 set trunk_clearance 25.0
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# the memories take their clock ahead of the flops, for the read path
-set sram_lead 0.3
+# The memories take their clock ahead of the flops for the read path. The lead is what balances
+# the read paths against the paths into the memories, which it shortens.
+set sram_lead 0.15
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}
 set sram_hold_margin 0.1
