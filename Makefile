@@ -39,7 +39,7 @@ define count_steps
 endef
 
 # every check of continuous integration
-CI_STEPS = check-model function check-reset-rtl check-reset-bad place check-floorplan check-floorplan-flipped \
+CI_STEPS = check-model function check-gate check-gate-bad check-reset-rtl check-reset-bad place check-floorplan check-floorplan-flipped \
     check-sources check-sources-moved equivalence early
 
 ci:

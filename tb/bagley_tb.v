@@ -169,6 +169,10 @@ module bagley_tb;
     reg        misses_predicted = 1'b1;
     reg        align_run = 1'b0;
 
+    // engine clock gate windows, read by tb/bagley_gate_watch.v
+    reg        engine_idle_window = 1'b0;
+    reg        engine_frame_window = 1'b0;
+
     // reset points of the reset test, and the lead of the frame sent at the bank swap, which
     // puts its first beat at the boundary between its two outcomes
     integer    walk_request = 4;
@@ -1049,15 +1053,21 @@ module bagley_tb;
         while (value[1])
             reg_read(STATUS, value);
         check("STATUS frame active after an idle ENGINE_RESET", 32'd0, {31'd0, value[0]});
+
+        // the engine is idle while both banks fill, with no register access
+        engine_idle_window = 1'b1;
         send_frame(0);
         wait_score_idle();
         send_frame(0);
         wait_score_idle();
+        engine_idle_window = 1'b0;
+
         reg_read(STATUS, value);
         check("bank 0 state before the reset", 32'd2, bank_state(value, 0));
         check("bank 1 state before the reset", 32'd2, bank_state(value, 1));
         irq_before = irq_rises;
         reg_write(CTRL, 32'h1);
+        engine_frame_window = 1'b1;
         staged_address = CTRL;
         staged_data = 32'h3;
         -> staged_go;
@@ -1095,6 +1105,7 @@ module bagley_tb;
         where = $sformatf("%s/%s frame 0 after engine reset point %0d latency %0d", test_name, case_name,
                           point, latency);
         wait_frame_done();
+        engine_frame_window = 1'b0;
         reg_write(CTRL, 32'h0);
         misses_before = 0;
         ready_time = reset_time;

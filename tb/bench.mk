@@ -6,6 +6,10 @@ BENCH_JOBS ?= 2
 
 BENCH_FILES := tb/bagley_memory.v tb/bagley_score_host.v tb/bagley_spi_host.v tb/bagley_tb.v
 
+# the engine clock gate watch binds into the design, which the sign-off bench may not do, so only
+# this build compiles it and it never runs on a netlist
+BENCH_WATCH := tb/bagley_gate_watch.v
+
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_SRAM := $(KIT_LIBS)/sg13g2_sram/verilog
 KIT_MODELS := \
@@ -36,12 +40,12 @@ ARGS_record_race   := +test=record_race +case=basic
 
 BENCH_BINARY := $(BENCH_DIR)/Vbagley_tb
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES)
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_WATCH)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) --top-module bagley_tb \
 		-DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 		--Mdir $(BENCH_DIR)/obj -o ../Vbagley_tb \
-		$(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		$(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_WATCH) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
 bench-%: $(BENCH_BINARY)
@@ -64,3 +68,25 @@ bench: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 .PHONY: bench
+
+# The engine clock gate watch, in reset_engine. Its failing case is a copy of the RTL whose engine
+# gate is always open.
+GATE_BAD_DIR ?= $(BENCH_DIR)_gate_bad
+
+check-gate:
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench-reset_engine
+	@grep -m 2 'engine clock gave' $(BENCH_DIR)/reset_engine.log
+	@grep -qE 'engine clock gave 0 edges in [1-9][0-9]* idle clk cycles' $(BENCH_DIR)/reset_engine.log
+
+check-gate-bad:
+	@mkdir -p $(GATE_BAD_DIR)/rtl
+	cp $(BENCH_RTL) $(GATE_BAD_DIR)/rtl/
+	sed -i 's/\.enable *(frame_active | engine_reset_busy | engine_clock_request)/.enable (1'"'"'b1)/' \
+	    $(GATE_BAD_DIR)/rtl/engine_ctrl.v
+	@grep -q "\.enable (1'b1)" $(GATE_BAD_DIR)/rtl/engine_ctrl.v
+	@if $(MAKE) --no-print-directory -f tb/bench.mk bench-reset_engine BENCH_DIR=$(GATE_BAD_DIR) \
+	    BENCH_RTL="$(addprefix $(GATE_BAD_DIR)/rtl/,$(notdir $(BENCH_RTL)))"; then \
+	    echo "the watch passed an engine clock that never stops"; exit 1; fi
+	@grep -q 'engine clock runs while the engine is idle' $(GATE_BAD_DIR)/reset_engine.log
+
+.PHONY: check-gate check-gate-bad
