@@ -157,12 +157,22 @@ check-clock-tight: $(FINAL)/bagley_chip.odb
 
 # hand-off views
 HANDOFF ?= build/handoff
-handoff: $(HANDOFF)/bagley_chip.gds $(HANDOFF)/bagley_chip.lef $(HANDOFF)/pads.txt $(HANDOFF)/clock_report.txt \
-    $(foreach corner,slow typical fast,$(HANDOFF)/bagley_chip_$(corner).lib)
+HANDOFF_CORNERS = slow typical fast
+corner_name = $(word $(words $(filter-out $(1),$(HANDOFF_CORNERS)) x),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
+handoff: $(HANDOFF)/bagley_chip.gds $(HANDOFF)/bagley_chip.v $(HANDOFF)/bagley_chip.lef $(HANDOFF)/pads.txt \
+    $(HANDOFF)/clock_report.txt $(addprefix $(HANDOFF)/,$(notdir $(CONSTRAINTS))) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bagley_chip_$(corner).lib $(HANDOFF)/bagley_chip_$(corner).spef)
 
-$(HANDOFF)/bagley_chip.gds: $(FINAL)/bagley_chip.gds $(FINAL)/bagley_chip.v $(CONSTRAINTS)
+$(HANDOFF)/bagley_chip.gds: $(FINAL)/bagley_chip.gds
 	mkdir -p $(@D)
-	cp $(FINAL)/bagley_chip.v $(CONSTRAINTS) $(@D)/
+	cp $< $@
+
+$(HANDOFF)/bagley_chip.v: $(FINAL)/bagley_chip.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/,$(notdir $(CONSTRAINTS))): $(HANDOFF)/%: $(dir $(FLOW_SDC))%
+	mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/clock_report.txt: $(CLOCK_REPORT)
@@ -173,12 +183,24 @@ $(HANDOFF)/pads.txt: $(FINAL)/bagley_chip.def flow/pad_list.py
 	mkdir -p $(@D)
 	python3 flow/pad_list.py $< > $@
 
+# the sign-off's own extraction of the final layout at each corner, in a run of its own
+HANDOFF_SIGNOFF = $(BUILD)/signoff/handoff
+$(HANDOFF_SIGNOFF)/report.json: $(FINAL)/bagley_chip.odb
+	mkdir -p $(@D)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only parasitics --out $(@D) > $(@D).log 2>&1; \
+	    grep -E '^(PASS|FAIL) +parasitics' $(@D).log
+	@grep -qE '^PASS +parasitics' $(@D).log
+
+$(HANDOFF)/bagley_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
+	mkdir -p $(@D)
+	cp $(HANDOFF_SIGNOFF)/parasitics/$(call corner_name,$*).spef $@
+
 # each corner's timing view in a session of its own, since with several corners loaded a view takes
 # the slow corner's delays; the slow session also writes the abstract
-$(HANDOFF)/bagley_chip_%.lib: $(FINAL)/bagley_chip.odb flow/views.tcl
+$(HANDOFF)/bagley_chip_%.lib: $(FINAL)/bagley_chip.odb $(HANDOFF)/bagley_chip_%.spef flow/views.tcl
 	mkdir -p $(@D)
-	VIEW_CORNER=$* HANDOFF=$(HANDOFF) $(call layout,flow/views.tcl,$(HANDOFF)/views_$*.log) \
-	    || { grep -E '^Error' $(HANDOFF)/views_$*.log; exit 1; }
+	VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF)/bagley_chip_$*.spef HANDOFF=$(HANDOFF) \
+	    $(call layout,flow/views.tcl,$(HANDOFF)/views_$*.log) || { grep -E '^Error' $(HANDOFF)/views_$*.log; exit 1; }
 
 $(HANDOFF)/bagley_chip.lef: $(HANDOFF)/bagley_chip_slow.lib ;
 

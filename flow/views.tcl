@@ -29,7 +29,5 @@ set_propagated_clock [all_clocks]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $output/bagley_chip.lef
 }
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-write_spef $output/bagley_chip_$corner.spef
-read_spef $output/bagley_chip_$corner.spef
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name bagley_chip_$corner $output/bagley_chip_$corner.lib
