@@ -173,7 +173,9 @@ test.
 Port timing
 ===========
 
-Times are at the pins, with 10 pF on every output.
+Times are at the pins. The board loads every output with 10 pF, except MISO,
+which it must load with 9.5 pF at most. The kit characterizes its tri-state
+pads to 10 pF, and that figure includes the pad's own pin of 0.34 pF.
 
 .. list-table::
    :header-rows: 1

@@ -827,8 +827,8 @@ counted at the size of its scan flop. The core is sized for that area plus
 1,111,874 um2, so the core area is (2.949 + 1.112) / 0.52 + 0.09 = 7.900 mm2,
 where 0.09 mm2 is the keep-out. Its side of 2,810.7 um is rounded to the grid
 common to the cell sites and rows (30.24 um), which gives a core of 2,812.32 um
-square. The routed layout of run 7 holds 52.02% utilization and the placed one
-51.45%.
+square. The routed layout of run 8 holds 52.11% utilization, and the placed one
+of run 7 held 51.45%.
 
 The core lies 362.88 um inside the die edge on each side. The pads stand 140 um
 inside the edge and are 180 um deep, and the rest, rounded up to the grid, holds
@@ -836,8 +836,12 @@ the core ring and the pad connections. The die is 3,538.08 um square. Between
 the corner cells each side is 2,898.08 um long and holds 18 pads of 80 um, with
 fillers between them.
 
-The process monitor keep-out is 300 x 300 um in the core's northeast corner. It
-holds no cell, macro, wire or grid strap below TopMetal1.
+The process monitor keep-out is 300 x 300 um in the core's northeast corner,
+from 2,875.20 to 3,175.20 um in both x and y. It is empty on every layer and
+holds no row, cell, macro, wire, via, grid strap or fill. The grid's straps stop
+at its edge, and the cell rows end 1 um short of it, because a cell's well and
+implant reach past its outline. The monitor takes its supplies from the core
+ring, which runs along the keep-out's north and east sides.
 
 Pads
 ----
@@ -849,6 +853,13 @@ the west and south sides, the score port and SPI on the east side, and clock,
 reset and test on the north side beside the keep-out. The signal order is given
 in *Bagley-ASR interface*, section Pins. Corner and filler pads are added by
 the flow.
+
+The kit's LEF gives the inputs of the output pads (``sg13g2_IOPadOut30mA`` and
+``sg13g2_IOPadTriOut30mA``) no antenna gate area, so neither the router's
+antenna repair nor the sign-off's antenna check sees them. The flow therefore
+places an antenna diode (``sg13g2_antennanp``) at the core edge in front of the
+data input of each output pad and of the enable input of the MISO pad, 13
+diodes in all.
 
 Macro rows
 ----------
@@ -899,14 +910,14 @@ Power
 
 The core ring is on TopMetal1 and TopMetal2 and is fed by the six VDD and six
 VSS pads. TopMetal1 straps run north to south and TopMetal2 straps east to west
-over the whole core, Metal5 straps cross the Metal4 supply pins of every SRAM
-and the logic rows, and Metal1 follows the cell rows. Where the ring does not
-reach a supply pad by itself, the core straps in front of the pad are extended
-into its supply bus. Static IR drop is at most 3% of 1.2 V on each rail, fed at
-the point 10 um inside each supply pad on the strap that enters it, and the
-grid stays within the DC electromigration limits of the technology LEF. The
-I/O supplies IOVDD and IOVSS run only in the pad ring and have their ports on
-the bond pins of their pads.
+over the core, Metal5 straps cross the Metal4 supply pins of every SRAM and the
+logic rows, and Metal1 follows the cell rows. Every strap and rail stops at the
+edge of the keep-out. Where the ring does not reach a supply pad by itself, the
+core straps in front of the pad are extended into its supply bus. Static IR drop
+is at most 3% of 1.2 V on each rail, fed at the point 10 um inside each supply
+pad on the strap that enters it, and the grid stays within the DC
+electromigration limits of the technology LEF. The I/O supplies IOVDD and IOVSS
+run only in the pad ring and have their ports on the bond pins of their pads.
 
 Signals route on Metal1 to Metal5 only. Each signal port stands on the Metal5
 shape of its pad's pin, the highest signal layer, which the pad's own stack
@@ -915,16 +926,18 @@ joins to its bond opening on TopMetal2.
 The GDS holds the kit's seal ring and the fill. Activ and GatPoly fill stand
 only where no cell, macro or pad stands, and metal fill keeps 0.45 um from
 every wire and off the memories (Metal1 to Metal4) and pads. Nothing is filled
-over the keep-out, which stays empty for the process monitor.
+over the keep-out on any layer.
 
 
 Clock tree
 ==========
 
-CLK_IN enters on the north side next to the keep-out. A trunk of sized buffers
-runs from the pad past the keep-out to the middle of the band and feeds an
-H-tree that reaches the four macro rows and the channels. The tree stays off the
-keep-out.
+CLK_IN enters on the north side, directly above the keep-out. A trunk of sized
+buffers runs from the pad down the west side of the keep-out, 25 um clear of
+it, to the channel above the north inner row, along that channel to the eastern
+inner channel, down it to the middle of the band and west to the middle of the
+core. There it feeds an H-tree that reaches the four macro rows and the
+channels. The tree stays off the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -937,44 +950,60 @@ keep-out.
    * - Spread of arrival over all of them (skew)
      - at most 0.6 ns at each corner
    * - SRAM clock pins (14, both ports of the two-port macros)
-     - scheduled about 0.3 ns ahead of the mean flop arrival, within the
+     - scheduled about 0.15 ns ahead of the mean flop arrival, within the
        spread
    * - CLK_IN pad (sg13g2_IOPadIn, rising, slow)
      - 0.13 ns of the insertion
 
 CK_OUT is clk inverted by ``bagley_clock_invert`` (the kit's ``sg13g2_inv_4``),
-which hangs on the clock net of the CMD flops, so its insertion is theirs.
-CMD is launched on the rising edge of clk, so the rising edge of CK_OUT falls in
-the middle of the CMD window. CMD and CK_OUT use the same pad at the same load,
-so the pad delays cancel except for the 0.2 ns between the pad's rising and
-falling delay. Every nanosecond of insertion by which the CMD flops trail the
-inverter is lost from the CMD setup margin.
+which hangs on the clock net of the CMD flops, so its insertion is theirs. CMD
+is launched on the rising edge of clk, so the rising edge of CK_OUT falls in the
+middle of the CMD window. CK_OUT leaves on lead 1 of the package, the
+northernmost pad of the west side, next to CMD[4]. CMD and CK_OUT use the same
+pad at the same load, so the pad delays cancel except for the 0.2 ns between the
+pad's rising and falling delay. Every nanosecond of insertion by which the CMD
+flops trail the inverter is lost from the CMD setup margin.
 
 The test clock muxes take clk from taps near the rck, sck and sclk logic
 (section Scan and test).
 
-Each SRAM clock pin has a buffer of its own, placed so that the pin is clocked
-ahead of the flops. After the clock tree the schedule is as below. The figures
-are estimates on placement wires, before routing.
+Each SRAM clock pin has a buffer of its own, fed from the point of its branch
+that brings the pin nearest to 0.15 ns ahead of the mean flop arrival. The lead
+gives the read path that much more time and takes as much from the paths into
+the macro, and 0.15 ns balances the two. On the routed design, a pin that leads
+the latest clk flop by more than 0.47 ns gets a weaker buffer. That threshold
+keeps 0.1 ns of the 0.6 ns spread in hand and 30 ps for extraction. Where a
+weaker buffer would slow the pin's edge past 0.5 ns (the macros allow 0.595 ns
+at the slow corner), the buffer is kept and a delay cell goes ahead of it
+instead.
+
+Run 8 scheduled the SRAM clock pins 0.3 ns ahead of the flops and weakened
+their buffers at a lead of 0.57 ns, and two memory clock pins took a delay
+cell. The lead below is that of each SRAM clock pin over the flops that launch
+into it and capture from it, as the SRAM clock-pin report gives them.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - After the clock tree, placement wires (run 7)
+   * - Routed clock tree (run 8)
      - Value
-   * - Flop clock arrival, slow / fast
-     - 3.139 to 3.352 ns / 1.314 to 1.444 ns
-   * - SRAM clock pin arrival, slow
-     - 2.858 to 3.072 ns
+   * - Insertion, slow / fast
+     - 3.051 ns / 1.170 ns
    * - Spread of arrival (skew), slow / fast
-     - 0.494 ns / 0.230 ns
+     - 0.567 ns / 0.201 ns
+   * - SRAM clock pin arrival, slow / fast
+     - 2.484 to 2.612 ns / 0.969 to 1.022 ns
+   * - SRAM clock pin lead, slow / fast
+     - 0.15 to 0.53 ns / 0.06 to 0.18 ns
+   * - Worst hold slack into and out of the SRAMs, slow / fast
+     - +0.272 ns / +0.106 ns
    * - Hold delay cells
-     - 310, 0.44% of standard-cell area
-   * - Worst setup slack, slow
-     - +0.700 ns
-   * - Worst hold slack, slow / fast
-     - +0.142 ns / +0.019 ns
+     - 902, 0.97% of standard-cell area
+   * - Worst setup slack, slow, mode func
+     - +0.693 ns
+   * - Worst hold slack, both modes
+     - +0.100 ns
 
 
 Margins
@@ -1030,8 +1059,8 @@ delay cell (``sg13g2_dlygate4sd3_1``, 16.33 um2, 0.60 ns at slow and 0.28 ns at
 fast after derating), which brings the data slack to +0.17 ns at slow. A
 launching flop at the early end of the spread loses the pre-skew, and such a pin
 can need a second cell. Hold is repaired after the clock tree only where a path
-needs it, and the repair added 225 cells (section Clock tree). A cell on every
-macro address, data and enable input bounds the count.
+needs it, and the count of hold cells is given in section Clock tree. A cell on
+every macro address, data and enable input bounds the count.
 
 .. list-table::
    :header-rows: 1
@@ -1066,11 +1095,13 @@ cell on every pin would still stay under 4%. The other bit masks are tied.
 Pads
 ----
 
-Every output pad is a 30 mA pad (MISO the tri-state one). The board load of
-10 pF is beyond the max_capacitance of every output pad at the slow corner
-(0.66, 2.10 and 2.63 pF for the 4, 16 and 30 mA output pads, 0.70 pF for the
-30 mA tri-state pad), but it lies within the delay tables of the 30 mA pads,
-which reach 30 pF for the output pad and end at 10 pF for the tri-state pad.
+Every output pad is a 30 mA pad (MISO the tri-state one). The board loads every
+output with 10 pF and MISO with 9.5 pF at most. These loads are beyond the
+max_capacitance of every output pad at the slow corner (0.66, 2.10 and 2.63 pF
+for the 4, 16 and 30 mA output pads, 0.70 pF for the 30 mA tri-state pad), but
+they lie within the delay tables of the 30 mA pads, which reach 30 pF for the
+output pad and end at 10 pF for the tri-state pad. That end includes the
+tri-state pad's own pin of 0.34 pF, which is why MISO's load is held to 9.5 pF.
 The sign-off configuration lists each output PAD pin with that reason.
 
 .. list-table::
