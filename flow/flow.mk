@@ -1,7 +1,8 @@
 include tools/tools.mk
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 4
+# the layout repeats exactly only at one thread count
+FLOW_THREADS ?= 8
 FLOW_SDC ?= constraints/bagley_func.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 OPENROAD ?= openroad
