@@ -47,7 +47,7 @@ ci:
 
 # the project's own checks of the finished layout, each beside the case that it must fail
 OWN_CHECKS = check-sources check-sources-moved check-clock check-clock-tight clock-report check-scan check-scan-cut \
-    check-reset check-reset-bad check-em check-em-bad check-layout check-layout-bad handoff
+    check-reset check-reset-bad check-gate check-gate-bad check-em check-em-bad check-layout check-layout-bad handoff
 
 # the whole level from a clean checkout to GDS, then the sign-off and the project's own checks
 signoff: final gds
