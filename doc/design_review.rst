@@ -74,7 +74,7 @@ record_race). Flow figures after the clock tree are on placement wires.
      - spi (RST_N released with SCLK stopped, a register with a known reset
        value read and no register changed, again after a one-period CS_N
        pulse) and reset_rst pass. Sign-off recovery and removal pass in both
-       modes at all three corners on the routed layout (run 7).
+       modes at all three corners on the routed layout (run 9).
    * - R5
      - The engine searches frame N from score bank 0 while bank 1 holds N + 1.
        SCORE_RESET emptied both banks, so the resent frame could overwrite
@@ -120,10 +120,11 @@ record_race). Flow figures after the clock tree are on placement wires.
        the sign-off configuration with that reason, and IRQ has an output
        delay of 0.
      - Sign-off port slack passes in func and shift at all three corners on
-       the routed layout (run 7). The electrical check fails on the MISO pad
-       only, whose 10 pF board load and own 0.34 pF pin (10.35 pF) pass the
-       end of its table at 10 pF. Every tri-state and bidirectional pad of
-       the kit ends its table there, so the miss stays open.
+       the routed layout (run 9). With a 10 pF board load the MISO pad
+       carried 10.35 pF with its own pin, past the end of its table at
+       10 pF, which every tri-state pad of the kit shares (run 7). The
+       specification now limits the board's load on MISO to 9.5 pF, and the
+       electrical check passes with the pad at 9.85 pF (run 9).
    * - R9
      - SRAM input hold is 0.85 to 1.05 ns at the slow corner, not only 0.3 to
        0.4 ns at the fast one. With 0.3 ns of SRAM pre-skew a short
@@ -134,13 +135,13 @@ record_race). Flow figures after the clock tree are on placement wires.
        them. One on each of about 830 pins would take about 13,600 um2, 1.4%
        of cell area. Bit masks are tied except in the token store. The pre-skew
        is kept for the read path.
-     - After the clock tree on placement wires (run 7), the worst hold slack
-       is +0.142 ns at slow and +0.019 ns at fast, the SRAM clock pins arrive
-       at 2.858 to 3.072 ns against 3.139 to 3.352 ns at the flops (slow), and
-       310 hold cells take 0.44% of standard-cell area. After routing,
-       sign-off hold is +0.107 ns and hold cells take 1.58% of standard-cell
-       area (run 7). ``make clock-report`` gives the hold slack on every
-       path into and out of each SRAM clock pin at both corners.
+     - The pre-skew is 0.15 ns since run 9, which balances the read paths
+       against the paths into the macros. On the routed layout the SRAM clock
+       pins arrive at 2.574 to 2.761 ns (slow), the worst hold slack into them
+       is +0.307 ns at slow and +0.124 ns at fast, sign-off hold is
+       +0.106 ns, and 1,520 hold cells take 1.35% of standard-cell area
+       (run 9). ``make clock-report`` gives the hold slack on every path into
+       and out of each SRAM clock pin at both corners.
    * - R10
      - In shift the rck, sck and sclk trees behind their test muxes arrive
        about 1.4 ns before the clk flops, so a chain step between domains
@@ -149,7 +150,7 @@ record_race). Flow figures after the clock tree are on placement wires.
      - The test muxes take clk from a tap of the clk tree near their domain.
        The chains are ordered by domain with a lockup latch at each change.
      - Sign-off hold in mode shift passes at all three corners on the routed
-       layout (run 7). The scan shift simulation (``make check-scan``) shifts
+       layout (run 9). The scan shift simulation (``make check-scan``) shifts
        a random stream through all four chains of the routed netlist at
        20 MHz and every bit arrives after the traced length (2,441 to 2,442
        flops, three lockup latches in all); a copy with one chain cut fails on
@@ -166,7 +167,7 @@ record_race). Flow figures after the clock tree are on placement wires.
        5p), and after the clock tree the worst setup slack is +0.700 ns at
        slow (run 7), both on placement wires. Global routing ends with no overflow once the grid's
        strap-to-rail via arrays are kept short, and the routed sign-off setup
-       slack is +0.829 ns (run 7).
+       slack is +1.017 ns (run 9).
    * - R12
      - A merge that improves a token leaves it in its old, worse bin, so
        replacement by bin alone can evict a token that is now better than the

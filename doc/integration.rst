@@ -262,7 +262,7 @@ high.
      - none
      - Asynchronous, with 10 ns from the pin to every reset synchronizer and no hold check.
 
-Each budget was met in both modes at all three corners in run 8, with MISO then loaded with 10 pF.
+Each budget was met in both modes at all three corners in run 9.
 The margins left at each port are derived in *Port and memory timing budget*, section Interfaces.
 
 
@@ -333,16 +333,16 @@ holds no separate file of the chain order, which is traced from the routed netli
      - Run
    * - flops in each chain
      - 2,441 to 2,442
-     - 7
+     - 9
    * - lockup latches in all
      - 3
-     - 7
+     - 9
    * - setup slack in shift, slow corner
-     - +4.768 ns
-     - 8
+     - +4.769 ns
+     - 9
    * - hold slack in shift
-     - +0.100 ns
-     - 8
+     - +0.106 ns
+     - 9
 
 
 Process monitor keep-out
@@ -393,10 +393,12 @@ Hand-off views
    * - ``bagley_chip_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing models of the chip at the three corners, in mode func. Each is written in a
        session of its own, since with several corners loaded a model takes the slow corner's
-       delays.
+       delays. The models leave out the path exceptions that name -through or -to points, so
+       they can be tighter than the chip.
    * - ``bagley_chip_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - The sign-off's own extraction of the routed layout at each corner (maximum RC at the slow
-       corner, minimum at the fast one), from which each timing model is made.
+       corner, minimum at the fast one), from which each timing model is made. The 48 nets
+       between a signal pad and its port carry no parasitics.
    * - ``bagley_func.sdc``, ``bagley_shift.sdc``, ``bagley_common.sdc``
      - The constraints of the two modes. Both source the common file, which holds the
        uncertainty, the derates, the board loads and the RST_N bound.
@@ -404,6 +406,9 @@ Hand-off views
 
 Figures
 =======
+
+The figures come from run 9, the whole sign-off run on the final layout, and from the project's
+own checks on that layout (run record *Sign-off*).
 
 .. list-table::
    :header-rows: 1
@@ -413,75 +418,70 @@ Figures
      - Limit (the specification's)
      - Measured
      - Run
-   * - setup slack at the slow corner, func
-     - 0 at 100 MHz
-     - +0.693 ns
-     - 8
+   * - setup slack at the slow corner, func / shift
+     - 0 at 100 MHz / 20 MHz
+     - +1.017 / +4.769 ns
+     - 9
    * - hold slack, func and shift
      - 0
-     - +0.100 ns
-     - 8
+     - +0.106 ns
+     - 9
    * - clock insertion, CLK_IN pad to every flop and SRAM clock pin, slow / fast
      - 3.5 ns
-     - 3.051 / 1.170 ns
-     - 8
+     - 3.000 / 1.156 ns
+     - 9
    * - spread of arrival, slow / fast
      - 0.6 ns
-     - 0.567 / 0.201 ns
-     - 8
+     - 0.425 / 0.146 ns
+     - 9
    * - SRAM clock pin insertion, slow / fast
      -
-     - 2.484 to 2.612 / 0.969 to 1.022 ns
-     - 8
-   * - SRAM clock pin lead over its own flops, slow / fast
-     - about 0.15 ns, within the spread (0.3 ns in run 8)
-     - 0.15 to 0.53 / 0.06 to 0.18 ns
-     - 8
-   * - worst hold slack into and out of the SRAMs, slow / fast
+     - 2.574 to 2.761 / 1.011 to 1.078 ns
+     - 9
+   * - SRAM clock pin lead over the mean clk flop, slow
+     - about 0.15 ns
+     - 0.14 to 0.33 ns
+     - 9
+   * - worst hold slack into the SRAMs, slow / fast
      - 0
-     - +0.272 / +0.106 ns
-     - 8
+     - +0.307 / +0.124 ns
+     - 9
    * - hold cells
      - under 8 % of standard-cell area
-     - 902 cells, 0.97 %
-     - 8
+     - 1,520 cells, 1.35 %
+     - 9
    * - power, func, typical corner
      -
-     - 38.99 mW
-     - 8
+     - 39.14 mW
+     - 9
    * - static IR drop, worse of VDD and VSS
      - 3 % of 1.2 V
-     - 2.24 % (26.9 mV)
-     - 8
+     - 1.82 % (21.9 mV, VSS)
+     - 9
    * - current density, worst Metal1 / TopMetal2
      - 1 / 16 mA/um
-     - 0.72 / 0.79 mA/um
-     - 8
+     - 0.34 / 0.83 mA/um
+     - 9
    * - utilization of the core less the keep-out
      - 52 %
-     - 52.11 %
-     - 8
+     - 52.03 %
+     - 9
    * - die area
      - 12,400,000 to 12,520,000 um2
      - 12,518,010 um2
-     - 8
+     - 9
    * - cells, by the sign-off's count
      - 66,000
      - 51,547
-     - 8
+     - 9
    * - DRC with density, LVS
      - no marker, every item
      - 0 markers, 24 of 24
-     - 8
+     - 9
    * - load on the MISO pad, slow corner
      - end of its table, 10 pF
-     - 10.35 pF with a 10 pF board load (open)
-     - 8
-
-Run 8 was made before later changes to the layout. Its TopMetal1 and TopMetal2 straps still
-crossed the keep-out, its output pads had no antenna diodes, and its SRAM clock pins were
-scheduled 0.3 ns ahead of the flops. Its MISO port was loaded with 10 pF,
-while the specification now allows 9.5 pF at most, which leaves the pad at about 9.85 pF.
+     - 9.85 pF with the 9.5 pF board load
+     - 9
 
 
 What the sign-off did not judge
@@ -504,9 +504,9 @@ What the sign-off did not judge
        input of each output pad and beside the enable input of the MISO pad, 13 diodes in all.
        No check has judged whether they suffice.
    * - Extra DRC rules
-     - The kit's extra rules were not run. The sign-off leaves them out of a release run of a
-       design of over 10,000 cells, and the configuration leaves them out of every run, because on
-       this die they take over an hour. The main rules and the density rules were run.
+     - The kit's extra rules were not run. The sign-off leaves them out of a design of over
+       10,000 cells, at a release too, unless the configuration asks for them, and it does not.
+       The main rules and the density rules were run.
    * - Glitch power
      - The activity comes from a simulation without cell delays, so glitch power is left out of the
        power figure and of the IR drop at that power.

@@ -12,7 +12,7 @@ next frame. The host reads the best token and the word-link records over SPI.
 
 The chip is one level, ``bagley``, in IHP SG13G2 at 100 MHz. The top module
 ``bagley_chip`` holds the 72-pad ring around the flat core ``bagley_core``,
-which contains 51,551 standard cells after synthesis and 12 SRAM macros. There
+which contains 51,631 standard cells after synthesis and 12 SRAM macros. There
 are no hardened partitions, so the flat timing of the core is the timing of the
 level.
 Pins, protocols and registers are specified in *Bagley-ASR interface*.
@@ -229,7 +229,8 @@ overridden.
      - 66,834
      -
 
-The final RTL synthesizes to 51,551 cells, 9,767 of them registers. This is well
+The final RTL synthesizes to 51,631 cells (51,547 by the sign-off's count), 9,767 of
+them registers. This is well
 above the plan's estimate of about 33,000 cells, and no table size can close the
 gap. The excess lies mainly in state held in registers:
 
@@ -827,7 +828,7 @@ counted at the size of its scan flop. The core is sized for that area plus
 1,111,874 um2, so the core area is (2.949 + 1.112) / 0.52 + 0.09 = 7.900 mm2,
 where 0.09 mm2 is the keep-out. Its side of 2,810.7 um is rounded to the grid
 common to the cell sites and rows (30.24 um), which gives a core of 2,812.32 um
-square. The routed layout of run 8 holds 52.11% utilization, and the placed one
+square. The routed layout of run 9 holds 52.03% utilization, and the placed one
 of run 7 held 51.45%.
 
 The core lies 362.88 um inside the die edge on each side. The pads stand 140 um
@@ -977,33 +978,33 @@ weaker buffer would slow the pin's edge past 0.5 ns (the macros allow 0.595 ns
 at the slow corner), the buffer is kept and a delay cell goes ahead of it
 instead.
 
-Run 8 scheduled the SRAM clock pins 0.3 ns ahead of the flops and weakened
-their buffers at a lead of 0.57 ns, and two memory clock pins took a delay
-cell. The lead below is that of each SRAM clock pin over the flops that launch
-into it and capture from it, as the SRAM clock-pin report gives them.
+Up to run 8 the SRAM clock pins were scheduled 0.3 ns ahead of the flops, which
+took 0.27 ns more from the paths into the macros than the read paths needed, and
+put the spread at 0.567 ns. The figures below are those of the final layout, from
+the SRAM clock-pin report and the sign-off run 9.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Routed clock tree (run 8)
+   * - Routed clock tree (run 9)
      - Value
    * - Insertion, slow / fast
-     - 3.051 ns / 1.170 ns
+     - 3.000 ns / 1.156 ns
    * - Spread of arrival (skew), slow / fast
-     - 0.567 ns / 0.201 ns
+     - 0.425 ns / 0.146 ns
    * - SRAM clock pin arrival, slow / fast
-     - 2.484 to 2.612 ns / 0.969 to 1.022 ns
-   * - SRAM clock pin lead, slow / fast
-     - 0.15 to 0.53 ns / 0.06 to 0.18 ns
-   * - Worst hold slack into and out of the SRAMs, slow / fast
-     - +0.272 ns / +0.106 ns
+     - 2.574 to 2.761 ns / 1.011 to 1.078 ns
+   * - SRAM clock pin lead over the mean clk flop, slow
+     - 0.14 to 0.33 ns
+   * - Worst hold slack into the SRAMs, slow / fast
+     - +0.307 ns / +0.124 ns
    * - Hold delay cells
-     - 902, 0.97% of standard-cell area
+     - 1,520, 1.35% of standard-cell area
    * - Worst setup slack, slow, mode func
-     - +0.693 ns
+     - +1.017 ns
    * - Worst hold slack, both modes
-     - +0.100 ns
+     - +0.106 ns
 
 
 Margins
@@ -1039,11 +1040,11 @@ Read data is registered in the first flop after the macro. With the 5% late
 derate the two-port macro's 7.46 ns becomes 7.83 ns, and after the capture
 flop's setup (0.21 ns) and the uncertainty (0.3 ns) 1.66 ns of the cycle remain
 for the read data route and the derate on the clock paths. The 1024x64 macro
-leaves 1.80 ns and the tag macro 2.88 ns. The 0.3 ns pre-skew of the SRAM clock
+leaves 1.80 ns and the tag macro 2.88 ns. The 0.15 ns lead of the SRAM clock
 pins adds that much to each. Any logic between a macro and its flop would
-consume this margin, which is why there is none. The pre-skew costs the SRAM
-input paths 0.3 ns of setup, which they can spare because the macros' input
-setup times are small or negative.
+consume this margin, which is why there is none. The lead costs the SRAM input
+paths 0.15 ns of setup, which they can spare because the macros' input setup
+times are small or negative.
 
 SRAM hold
 ---------
@@ -1051,14 +1052,15 @@ SRAM hold
 The macros' input hold requirement is 0.99 ns for data and 0.85 ns for address
 at the slow corner, and about 0.37 ns and 0.34 ns at the fast corner. A
 launching flop's clock-to-output is 0.31 ns at slow after derating. A path with
-no logic, with the macro clocked 0.3 ns early, therefore has a hold slack of
-0.31 + 0.3 - 0.99 - 0.05 = -0.43 ns on data and -0.29 ns on address at the slow
-corner, and about 0.04 ns at the fast corner. No schedule within the 0.6 ns
-spread covers that, so a macro input whose path lacks that much delay gets a
-delay cell (``sg13g2_dlygate4sd3_1``, 16.33 um2, 0.60 ns at slow and 0.28 ns at
-fast after derating), which brings the data slack to +0.17 ns at slow. A
-launching flop at the early end of the spread loses the pre-skew, and such a pin
-can need a second cell. Hold is repaired after the clock tree only where a path
+no logic, with the macro clocked 0.15 ns early, therefore has a hold slack of
+0.31 + 0.15 - 0.99 - 0.05 = -0.58 ns on data and -0.44 ns on address at the slow
+corner. No schedule within the 0.6 ns spread covers that, so a macro input whose
+path lacks that much delay gets a delay cell (``sg13g2_dlygate4sd3_1``,
+16.33 um2, 0.60 ns at slow and 0.28 ns at fast after derating), which brings the
+data slack to +0.02 ns at slow. A launching flop at the early end of the spread
+loses part of the lead, and such a pin can need a second cell. At the fast
+corner the lead is about 0.06 ns, and the repair adds a cell wherever a macro
+input is short of 0.1 ns of hold there. Hold is repaired after the clock tree only where a path
 needs it, and the count of hold cells is given in section Clock tree. A cell on
 every macro address, data and enable input bounds the count.
 

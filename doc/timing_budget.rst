@@ -11,11 +11,12 @@ and 0.05 ns for hold.
 Pads
 ----
 
-Every output is a 30 mA pad driving the board's 10 pF, which exceeds the pads' own Liberty limit
-(2.63 pF for ``sg13g2_IOPadOut30mA`` and 0.70 pF for ``sg13g2_IOPadTriOut30mA`` at the slow
-corner) but lies within their delay tables. The tables end at 30 pF for the plain pad and at
-exactly 10 pF for the tri-state pad at the slow corner, so any wire capacitance on the MISO pad
-net falls outside that table. Output figures are for a 0.1 ns edge at the pad's core input.
+Every output is a 30 mA pad driving the board's 10 pF, or 9.5 pF at most on MISO, which exceeds
+the pads' own Liberty limit (2.63 pF for ``sg13g2_IOPadOut30mA`` and 0.70 pF for
+``sg13g2_IOPadTriOut30mA`` at the slow corner) but lies within their delay tables. The tables end
+at 30 pF for the plain pad and at exactly 10 pF for the tri-state pad at the slow corner, and the
+tri-state pad's own 0.34 pF pin counts against that end, so the board may load MISO with 9.5 pF
+at most. Output figures are for a 0.1 ns edge at the pad's core input.
 Inputs are driven with a 1.0 ns edge and load the pad with 24 fF.
 
 .. list-table:: Pad delays (ns)
@@ -178,13 +179,13 @@ enables, so the input side of the macros is not critical.
 The read path is critical. With the derate, the two-port macro's 7.46 ns becomes 7.83 ns, and with the
 capture flop's setup of 0.21 ns and the uncertainty 1.66 ns of the cycle remain for the read
 data route. The 1024x64 macro leaves 1.80 ns and the tag macro 2.88 ns. Scheduling the SRAM clock
-pins 0.3 ns ahead of the flops adds that much to each.
+pins 0.15 ns ahead of the flops adds that much to each.
 
 Hold binds at the macro inputs at the slow corner. A launching flop's clock-to-output is 0.31 ns
 there after derating, against a data hold of 0.99 ns, so a path with no logic misses by
-0.99 + 0.05 - 0.31 = 0.73 ns, or 0.43 ns with the 0.3 ns SRAM pre-skew. One
+0.99 + 0.05 - 0.31 = 0.73 ns, or 0.58 ns with the 0.15 ns SRAM lead. One
 ``sg13g2_dlygate4sd3_1`` (0.60 ns at the slow corner and 0.28 ns at the fast one, derated)
-covers it. At the fast corner the same path has 0.04 ns to spare without the delay cell.
+covers it with 0.02 ns to spare.
 
 Shift mode
 ----------

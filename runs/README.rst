@@ -118,6 +118,28 @@ standard-cell area. Each run has its record beside this table.
      - 51,547
      - 1.126
      - closure.rst, signoff_run8.txt
+   * - 8t
+     - layout of cf2296d
+     - sign-off timing group
+     - +0.693
+     - 0
+     - +0.100
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff_closure.rst
+   * - 9
+     - layout of 8cec645, bench of 6af0b25
+     - whole sign-off, recorded
+     - +1.017
+     - 0
+     - +0.106
+     - 0
+     - 0 markers
+     - 51,547
+     - 1.119
+     - signoff_closure.rst, signoff_run9.txt
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -132,8 +154,8 @@ only density markers.
 routing failed only because nothing failed under their pending rows any more (the I/O supply feeds
 and the ports above Metal5), and the electrical check on the MISO pad stayed open.
 
-``clock_report.txt`` is the SRAM clock-pin report of run 8 (``make clock-report``), and
-``signoff_run7.txt`` and ``signoff_run8.txt`` hold the sign-off's summary lines of runs 7 and 8.
-``signoff.csv`` holds the figures recorded in run 7, with the routing figures renewed on the
-layout of run 8 (run 8r); later runs are held to it. ``signoff_timing.txt`` holds the summary
-lines of run 5. ``bagley_layout.png`` is the final layout of run 8.
+``clock_report.txt`` is the SRAM clock-pin report of the layout of run 9 (``make clock-report``),
+and ``signoff_run7.txt``, ``signoff_run8.txt`` and ``signoff_run9.txt`` hold the sign-off's summary
+lines of runs 7 to 9. ``signoff.csv`` holds the figures recorded in run 9; later runs are held to
+it. ``signoff_timing.txt`` holds the summary lines of run 5. ``bagley_layout.png`` is the final
+layout of run 9.

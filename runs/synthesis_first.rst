@@ -20,9 +20,9 @@ Unit             Cells   Registers  Cause
 ===============  ======  =========  ===========================================================
 wlr_unit         17,052  3,346      pending bits and both live maps, 3,072 registers
 insert_unit      15,309  3,095      both bin tables, the queue, live and latched frame counters
-threshold_unit    8,586    598      table update, 32 entries
-arc_fetch         4,810             node queue and arc buffer as enable muxes
-others          < 1,700 each
+threshold_unit   8,586     598      table update, 32 entries
+arc_fetch        4,810              node queue and arc buffer as enable muxes
+others           <1,700             each
 ===============  ======  =========  ===========================================================
 
 DIST_ENTRIES is therefore set to 16, which comes nearest 33,000 without cutting function. The
