@@ -159,7 +159,9 @@ check-clock-tight: $(FINAL)/bagley_chip.odb
 # hand-off views
 HANDOFF ?= build/handoff
 HANDOFF_CORNERS = slow typical fast
-corner_name = $(word $(words $(filter-out $(1),$(HANDOFF_CORNERS)) x),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typical = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
 handoff: $(HANDOFF)/bagley_chip.gds $(HANDOFF)/bagley_chip.v $(HANDOFF)/bagley_chip.lef $(HANDOFF)/pads.txt \
     $(HANDOFF)/clock_report.txt $(addprefix $(HANDOFF)/,$(notdir $(CONSTRAINTS))) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bagley_chip_$(corner).lib $(HANDOFF)/bagley_chip_$(corner).spef)
@@ -194,7 +196,7 @@ $(HANDOFF_SIGNOFF)/report.json: $(FINAL)/bagley_chip.odb
 
 $(HANDOFF)/bagley_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(@D)
-	cp $(HANDOFF_SIGNOFF)/parasitics/$(call corner_name,$*).spef $@
+	cp $(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef $@
 
 # each corner's timing view in a session of its own, since with several corners loaded a view takes
 # the slow corner's delays; the slow session also writes the abstract
