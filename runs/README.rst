@@ -140,6 +140,61 @@ standard-cell area. Each run has its record beside this table.
      - 51,547
      - 1.119
      - signoff_closure.rst, signoff_run9.txt
+   * - 9r
+     - layout of run 9, commit e3d73bf
+     - ``--release``
+     - +1.017
+     - 0
+     - +0.106
+     - 0
+     - 0 markers
+     - 51,547
+     - 1.119
+     - signoff_closure.rst
+   * - 10
+     - commit 8613e36, clean clone
+     - ``make signoff``
+     - +1.017
+     - 0
+     - +0.106
+     - 0
+     - 0 markers
+     - 51,547
+     - 1.119
+     - signoff_closure.rst
+   * - 11
+     - commit 145e31b, clean clone
+     - ``make signoff``, sign-off run killed (6)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 51,547
+     - 1.119
+     - release.rst
+   * - 11r
+     - build of run 11
+     - ``--release``
+     - +1.017
+     - 0
+     - +0.106
+     - 0
+     - 0 markers
+     - 51,547
+     - 1.119
+     - release.rst, signoff_run11r.txt
+   * - 12
+     - commit 145e31b, clean clone
+     - ``make signoff``
+     - +1.017
+     - 0
+     - +0.106
+     - 0
+     - 0 markers
+     - 51,547
+     - 1.119
+     - release.rst, signoff_run12.txt
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -153,9 +208,12 @@ only density markers.
 (5) Metal2 global density 34.3 % and Metal2 to Metal4 and Activ windows under 25 %. Grid and
 routing failed only because nothing failed under their pending rows any more (the I/O supply feeds
 and the ports above Metal5), and the electrical check on the MISO pad stayed open.
+(6) The machine ran out of memory with run 11r beside it, and the sign-off run's main process was
+killed after 24 minutes, with every check up to ir passed; the verdict step of ``make signoff``
+then failed.
 
-``clock_report.txt`` is the SRAM clock-pin report of the layout of run 9 (``make clock-report``),
-and ``signoff_run7.txt``, ``signoff_run8.txt`` and ``signoff_run9.txt`` hold the sign-off's summary
-lines of runs 7 to 9. ``signoff.csv`` holds the figures recorded in run 9; later runs are held to
-it. ``signoff_timing.txt`` holds the summary lines of run 5. ``bagley_layout.png`` is the final
-layout of run 9.
+``clock_report.txt`` is the SRAM clock-pin report of run 12 (``make clock-report``), the same
+layout as runs 9 to 11. ``signoff_run7.txt`` to ``signoff_run9.txt``, ``signoff_run11r.txt`` and
+``signoff_run12.txt`` hold the sign-off's summary lines of those runs. ``signoff.csv`` holds the
+figures recorded in run 9; later runs are held to it. ``signoff_timing.txt`` holds the summary
+lines of run 5. ``bagley_layout.png`` is the final layout of run 12.

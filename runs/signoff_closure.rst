@@ -169,3 +169,21 @@ hold cells 1.35 %), scan shift through the four chains (2,441 to 2,442 flops, th
 and its cut chain, the reset simulation on RTL and netlist, the engine clock gate watch, current
 density (worst Metal1 0.34 mA/um of 1) and layers, utilization (52.03 %) and the keep-out. All
 passed, and every failing case failed as it must.
+
+Runs 9r and 10
+--------------
+
+A release run takes every check and allows nothing open, and the sign-off refuses ``--only`` with
+it. Run 9r was ``signoff run signoff/bagley.toml --release -j 6`` on the working build of run 9 at
+e3d73bf (57 min, beside run 10). It gave SIGNOFF PASS with 30 checks passed, the record among them
+(17 of 17 items against ``signoff.csv``), and frozen, rebuilt, levels and faults not applicable.
+The kit's extra DRC rules are left out of a release of over 10,000 cells.
+
+Run 10 was ``make signoff`` in a clean clone of 8613e36 (81 min). The flow at 8 threads gave the
+final DEF and netlist of run 9 byte for byte, and the sign-off gave SIGNOFF PASS with 30 checks
+passed, the record passing, and the same figures as run 9. All 17 steps of the project's own checks
+passed, each failing case failing as it must. Its log showed a fault in the hand-off: the corner
+lookup copied the fast corner's SPEF into all three hand-off SPEF files, and the slow and typical
+timing models were made from it. 145e31b fixed the lookup. The hand-off is part of ``make
+signoff``, so the closing run was made again on that commit (runs 11 and 12, in the run record
+*Release 1.0*).
