@@ -195,6 +195,17 @@ standard-cell area. Each run has its record beside this table.
      - 51,547
      - 1.119
      - release.rst, signoff_run12.txt
+   * - 12r
+     - build of run 12
+     - ``--release``
+     - +1.017
+     - 0
+     - +0.106
+     - 0
+     - 0 markers
+     - 51,547
+     - 1.119
+     - release.rst, signoff_run12r.txt
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -213,7 +224,7 @@ killed after 24 minutes, with every check up to ir passed; the verdict step of `
 then failed.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 12 (``make clock-report``), the same
-layout as runs 9 to 11. ``signoff_run7.txt`` to ``signoff_run9.txt``, ``signoff_run11r.txt`` and
-``signoff_run12.txt`` hold the sign-off's summary lines of those runs. ``signoff.csv`` holds the
+layout as runs 9 to 11. ``signoff_run7.txt`` to ``signoff_run9.txt``, ``signoff_run11r.txt``,
+``signoff_run12.txt`` and ``signoff_run12r.txt`` hold the sign-off's summary lines of those runs. ``signoff.csv`` holds the
 figures recorded in run 9; later runs are held to it. ``signoff_timing.txt`` holds the summary
 lines of run 5. ``bagley_layout.png`` is the final layout of run 12.

@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of ``bagley`` is the commit tagged ``v1.0``. Its RTL, constraints, flow, checks and
 sign-off configuration are those of commit 145e31b, on which ``make signoff`` ran from a clean
-clone (run 12) and the release run ran on a clean-clone build (run 11r). The commits after 145e31b
+clone (run 12) and the release run ran on the same build (run 12r). The commits after 145e31b
 up to the tag change only the README, the documents and the run records, none of which the build
 reads. The final DEF and netlist of runs 11 and 12 equal those of runs 9 and 10 byte for byte.
 
@@ -97,3 +97,15 @@ coverage                                 99.39 % of lines, 97.38 % of branches
 cells                                    51,547 by the sign-off's count, 1.119 mm2 of cells
 die, utilization                         12,518,010 um2, 52.03 %
 =======================================  ====================================================
+
+Run 12r
+-------
+
+``signoff run signoff/bagley.toml --release -j 8 --out build/signoff/release`` on the build of run 12,
+after ``make signoff`` had ended (46 min). ``signoff_run12r.txt`` holds its summary lines::
+
+    PASS  mutants      2 of 2 items passed, 1817 s
+    PASS  lvs          24 of 24 items passed, 2382 s
+    PASS  drc          3 of 3 items passed, 2774 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bagley: 30 passed; not applicable: frozen, rebuilt, levels, faults
