@@ -351,6 +351,7 @@ module bagley_core #(
     score_writer u_score_writer (
         .clk                 (clk),
         .rst_n               (clk_rst_n),
+        .scan_enable         (scan_enable),
         .fifo_write_gray     (fifo_write_gray),
         .fifo_read_index     (fifo_read_index),
         .fifo_read_data      (fifo_read_data),
@@ -376,6 +377,7 @@ module bagley_core #(
     score_store u_score_store (
         .clk                 (clk),
         .rst_n               (clk_rst_n),
+        .scan_enable         (scan_enable),
         .score_write_enable  (score_write_enable),
         .score_write_bank    (score_write_bank),
         .score_write_address (score_write_address),

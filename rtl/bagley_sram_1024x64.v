@@ -1,5 +1,8 @@
-module bagley_sram_1024x64 (
+module bagley_sram_1024x64 #(
+    parameter GATED_READ = 0
+) (
     input  wire        clk,
+    input  wire        scan_enable,
     input  wire        enable,
     input  wire        write_enable,
     input  wire [9:0]  address,
@@ -30,8 +33,29 @@ module bagley_sram_1024x64 (
         .A_BIST_BM   (64'd0)
     );
 
-    // the macro output holds its last read, so the register samples it every edge
-    always @(posedge clk)
-        read_data <= macro_data;
+    // the macro output holds its last read and changes only at the edge that takes a read, so
+    // the register samples it every edge, or behind a gate in the cycle after each read
+    generate
+        if (GATED_READ) begin : gated_read
+            reg  read_issued;
+            wire read_clk;
+
+            always @(posedge clk)
+                read_issued <= enable & ~write_enable;
+
+            bagley_clock_gate u_read_gate (
+                .clk         (clk),
+                .enable      (read_issued),
+                .scan_enable (scan_enable),
+                .gated_clk   (read_clk)
+            );
+
+            always @(posedge read_clk)
+                read_data <= macro_data;
+        end else begin : free_read
+            always @(posedge clk)
+                read_data <= macro_data;
+        end
+    endgenerate
 
 endmodule

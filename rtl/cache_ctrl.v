@@ -101,6 +101,7 @@ module cache_ctrl (
 
     bagley_sram_1024x64 u_data0 (
         .clk          (clk),
+        .scan_enable  (1'b0),
         .enable       (data0_enable),
         .write_enable (fill_write),
         .address      (data_address),
@@ -111,6 +112,7 @@ module cache_ctrl (
 
     bagley_sram_1024x64 u_data1 (
         .clk          (clk),
+        .scan_enable  (1'b0),
         .enable       (data1_enable),
         .write_enable (fill_write),
         .address      (data_address),

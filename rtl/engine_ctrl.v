@@ -65,9 +65,6 @@ module engine_ctrl (
             expand_start <= 1'b0;
             frame_swap <= 1'b0;
             frame_done <= 1'b0;
-            frame_zero <= 1'b1;
-            frame_count <= 16'd0;
-            cost_base <= 32'd0;
         end else if (engine_reset_request) begin
             state <= STATE_IDLE;
             take_bank <= 1'b0;
@@ -75,9 +72,6 @@ module engine_ctrl (
             expand_start <= 1'b0;
             frame_swap <= 1'b0;
             frame_done <= 1'b0;
-            frame_zero <= 1'b1;
-            frame_count <= 16'd0;
-            cost_base <= 32'd0;
         end else begin
             take_bank <= 1'b0;
             frame_start <= 1'b0;
@@ -94,7 +88,6 @@ module engine_ctrl (
                 STATE_TAKE: begin
                     if (held_valid & ~take_bank) begin
                         frame_start <= 1'b1;
-                        cost_base <= cost_base + {16'd0, base};
                         sweep_guard <= 2'd2;
                         state <= STATE_SWEEP;
                     end
@@ -121,11 +114,51 @@ module engine_ctrl (
                     end
                 end
                 default: begin
-                    frame_zero <= 1'b0;
-                    frame_count <= frame_count + 16'd1;
                     state <= STATE_IDLE;
                 end
             endcase
+        end
+    end
+
+    // cost base, added when the bank is taken
+    wire cost_base_clk;
+
+    bagley_clock_gate u_cost_base_gate (
+        .clk         (clk),
+        .enable      (~rst_n | engine_reset_request | (state == STATE_TAKE)),
+        .scan_enable (scan_enable),
+        .gated_clk   (cost_base_clk)
+    );
+
+    always @(posedge cost_base_clk or negedge rst_n) begin
+        if (!rst_n)
+            cost_base <= 32'd0;
+        else if (engine_reset_request)
+            cost_base <= 32'd0;
+        else if ((state == STATE_TAKE) & held_valid & ~take_bank)
+            cost_base <= cost_base + {16'd0, base};
+    end
+
+    // frame count, stepped as the frame ends
+    wire frame_count_clk;
+
+    bagley_clock_gate u_frame_count_gate (
+        .clk         (clk),
+        .enable      (~rst_n | engine_reset_request | (state >= STATE_SWAP)),
+        .scan_enable (scan_enable),
+        .gated_clk   (frame_count_clk)
+    );
+
+    always @(posedge frame_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_zero <= 1'b1;
+            frame_count <= 16'd0;
+        end else if (engine_reset_request) begin
+            frame_zero <= 1'b1;
+            frame_count <= 16'd0;
+        end else if (state >= STATE_SWAP) begin
+            frame_zero <= 1'b0;
+            frame_count <= frame_count + 16'd1;
         end
     end
 

@@ -32,7 +32,16 @@ module mem_port (
     assign mem_port_idle = ~sending & (beats_owed == 5'd0);
     assign fill_accept = fill_request & mem_port_idle & ~mem_port_abort;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire request_clk;
+
+    bagley_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (~rst_n | fill_request | sending),
+        .scan_enable (scan_enable),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             sending <= 1'b0;
             beats_to_send <= 3'd0;
@@ -121,12 +130,26 @@ module mem_port (
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             fill_word_valid <= 1'b0;
+        else
+            fill_word_valid <= beat_owed & ~discard & ~mem_port_abort & (beat_number[1:0] == 2'd3);
+    end
+
+    wire fill_word_clk;
+
+    bagley_clock_gate u_fill_word_gate (
+        .clk         (clk),
+        .enable      (~rst_n | beat_owed),
+        .scan_enable (scan_enable),
+        .gated_clk   (fill_word_clk)
+    );
+
+    always @(posedge fill_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
             fill_word_index <= 2'd0;
             fill_word_data <= 64'd0;
         end else begin
-            fill_word_valid <= beat_owed & ~discard & ~mem_port_abort & (beat_number[1:0] == 2'd3);
             if (beat_owed) begin
                 fill_word_index <= beat_number[3:2];
                 case (beat_number[1:0])

@@ -1,6 +1,7 @@
 module score_store (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_enable,
 
     input  wire        score_write_enable,
     input  wire        score_write_bank,
@@ -21,8 +22,11 @@ module score_store (
     wire [63:0] bank0_data;
     wire [63:0] bank1_data;
 
-    bagley_sram_1024x64 u_bank0 (
+    bagley_sram_1024x64 #(
+        .GATED_READ (1)
+    ) u_bank0 (
         .clk          (clk),
+        .scan_enable  (scan_enable),
         .enable       (write0 | read0),
         .write_enable (write0),
         .address      (write0 ? score_write_address : score_read_address),
@@ -31,8 +35,11 @@ module score_store (
         .read_data    (bank0_data)
     );
 
-    bagley_sram_1024x64 u_bank1 (
+    bagley_sram_1024x64 #(
+        .GATED_READ (1)
+    ) u_bank1 (
         .clk          (clk),
+        .scan_enable  (scan_enable),
         .enable       (write1 | read1),
         .write_enable (write1),
         .address      (write1 ? score_write_address : score_read_address),

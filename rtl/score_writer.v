@@ -1,6 +1,7 @@
 module score_writer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_enable,
 
     input  wire [2:0]  fifo_write_gray,
     output wire [1:0]  fifo_read_index,
@@ -233,15 +234,30 @@ module score_writer (
 
     // dropped frames
     always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            score_dropped <= 32'd0;
+        if (!rst_n)
             score_frame_dropped <= 1'b0;
-        end else begin
+        else
             score_frame_dropped <= frame_drop;
-            if (score_clear)
-                score_dropped <= 32'd0;
-            else if (frame_drop)
-                score_dropped <= score_dropped + 32'd1;
-        end
+
+    // a drop needs a waiting entry while no bank is empty. The start flag of that entry is
+    // read from the sck side of the FIFO, so the enable leaves it out.
+    wire drop_enable = ~rst_n | score_reset_request
+                     | (~filling_valid & (bank_empty == 2'b00) & (read_gray != write_gray_sync));
+    wire score_dropped_clk;
+
+    bagley_clock_gate u_score_dropped_gate (
+        .clk         (clk),
+        .enable      (drop_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (score_dropped_clk)
+    );
+
+    always @(posedge score_dropped_clk or negedge rst_n)
+        if (!rst_n)
+            score_dropped <= 32'd0;
+        else if (score_clear)
+            score_dropped <= 32'd0;
+        else if (frame_drop)
+            score_dropped <= score_dropped + 32'd1;
 
 endmodule

@@ -47,6 +47,7 @@ module token_store (
 
     bagley_sram_1024x64 u_bank_a0 (
         .clk          (clk),
+        .scan_enable  (1'b0),
         .enable       (enable_a0),
         .write_enable (write_a),
         .address      (address_a),
@@ -57,6 +58,7 @@ module token_store (
 
     bagley_sram_1024x64 u_bank_a1 (
         .clk          (clk),
+        .scan_enable  (1'b0),
         .enable       (enable_a1),
         .write_enable (write_a),
         .address      (address_a),
@@ -67,6 +69,7 @@ module token_store (
 
     bagley_sram_1024x64 u_bank_b0 (
         .clk          (clk),
+        .scan_enable  (1'b0),
         .enable       (enable_b0),
         .write_enable (write_b),
         .address      (address_b),
@@ -77,6 +80,7 @@ module token_store (
 
     bagley_sram_1024x64 u_bank_b1 (
         .clk          (clk),
+        .scan_enable  (1'b0),
         .enable       (enable_b1),
         .write_enable (write_b),
         .address      (address_b),

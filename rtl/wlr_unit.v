@@ -31,8 +31,8 @@ module wlr_unit (
 );
 
     reg  [1023:0] live_current;
-    reg  [1023:0] live_next;
-    reg  [1023:0] pending;
+    wire [1023:0] live_next;
+    wire [1023:0] pending;
     reg           current_valid;
     reg  [10:0]   union_count;
     reg  [10:0]   next_count;
@@ -120,16 +120,40 @@ module wlr_unit (
         end
     end
 
+    // next map in gated groups of 64 slots
+    // a group's clock runs only in a cycle that clears the map or updates one of its slots.
+    // The enable comes from the update register, so it settles early in the cycle.
+    genvar g;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : next_groups
+            wire        group_clk;
+            reg  [63:0] live;
+
+            assign live_next[64 * g +: 64] = live;
+
+            bagley_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (~rst_n | next_clear | (update_valid & (update_slot[9:6] == g))),
+                .scan_enable (scan_enable),
+                .gated_clk   (group_clk)
+            );
+
+            always @(posedge group_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    live <= 64'd0;
+                end else if (next_clear) begin
+                    live <= 64'd0;
+                end else begin
+                    live <= live | update_bit[64 * g +: 64];
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            live_next <= 1024'd0;
             current_valid <= 1'b0;
         end else begin
-            if (next_clear) begin
-                live_next <= 1024'd0;
-            end else begin
-                live_next <= live_next | update_bit;
-            end
             if (engine_clear) begin
                 current_valid <= 1'b0;
             end else if (frame_swap) begin
@@ -273,17 +297,36 @@ module wlr_unit (
     assign store_bit = {1023'd0, store_valid} << update_slot;
     assign pop_bit = {1023'd0, pop_now} << wlr_head;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pending <= 1024'd0;
-        end else if (engine_clear) begin
-            pending <= 1024'd0;
-        end else begin
-            // A record is counted one cycle before its pending bit is set, so a pop in that
-            // cycle must also clear the bit being set.
-            pending <= (pending | store_bit) & ~pop_bit;
+    // pending map in gated groups of 64 slots
+    // a group's clock runs in a cycle that stores a record into it, pops its head or clears
+    // the unit. The pop term uses the host's request alone, so it settles early.
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : pending_groups
+            wire        group_clk;
+            reg  [63:0] waiting;
+
+            assign pending[64 * g +: 64] = waiting;
+
+            bagley_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (~rst_n | engine_clear | (store_valid & (update_slot[9:6] == g)) | (wlr_pop & (wlr_head[9:6] == g))),
+                .scan_enable (scan_enable),
+                .gated_clk   (group_clk)
+            );
+
+            always @(posedge group_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    waiting <= 64'd0;
+                end else if (engine_clear) begin
+                    waiting <= 64'd0;
+                end else begin
+                    // A record is counted one cycle before its pending bit is set, so a pop in
+                    // that cycle must also clear the bit being set.
+                    waiting <= (waiting | store_bit[64 * g +: 64]) & ~pop_bit[64 * g +: 64];
+                end
+            end
         end
-    end
+    endgenerate
 
     // host readout of the oldest pending record
     assign pop_now = wlr_pop & (wlr_count != 11'd0);
@@ -292,8 +335,11 @@ module wlr_unit (
     assign head_pending = head_group[wlr_head[3:0]];
     assign fetch_start = !store_valid & head_pending & !record_valid & !fetch_issue & !fetch_wait & !pop_now & !engine_clear;
 
-    bagley_sram_1024x64 u_records (
+    bagley_sram_1024x64 #(
+        .GATED_READ (1)
+    ) u_records (
         .clk          (clk),
+        .scan_enable  (scan_enable),
         .enable       (store_valid | fetch_start),
         .write_enable (store_valid),
         .address      (store_valid ? update_slot : wlr_head),
@@ -306,7 +352,6 @@ module wlr_unit (
         if (!rst_n) begin
             wlr_count <= 11'd0;
             wlr_head <= 10'd0;
-            wlr_record <= 64'd0;
             fetch_issue <= 1'b0;
             fetch_wait <= 1'b0;
             fetch_void <= 1'b0;
@@ -314,7 +359,6 @@ module wlr_unit (
         end else if (engine_clear) begin
             wlr_count <= 11'd0;
             wlr_head <= 10'd0;
-            wlr_record <= 64'd0;
             fetch_issue <= 1'b0;
             fetch_wait <= 1'b0;
             fetch_void <= 1'b0;
@@ -339,8 +383,28 @@ module wlr_unit (
                 record_valid <= 1'b0;
             end else if (fetch_wait & !fetch_void) begin
                 record_valid <= 1'b1;
-                wlr_record <= record_data;
             end
+        end
+    end
+
+    // record readout register
+    // its clock runs only while a fetch returns data or the unit is cleared
+    wire record_clk;
+
+    bagley_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (~rst_n | engine_clear | fetch_wait),
+        .scan_enable (scan_enable),
+        .gated_clk   (record_clk)
+    );
+
+    always @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wlr_record <= 64'd0;
+        end else if (engine_clear) begin
+            wlr_record <= 64'd0;
+        end else if (!pop_now & fetch_wait & !fetch_void) begin
+            wlr_record <= record_data;
         end
     end
 
