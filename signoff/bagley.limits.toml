@@ -142,3 +142,12 @@ min = 990
 figure = "die_area_um2"
 min = 12400000
 max = 12520000
+
+# workload power at the typical corner, from the bench's workload run, at most 30.0 mW from
+# release 1.1 (39.14 mW in release 1.0)
+[power]
+workload = "case=workload,dq_gaps=25,rck_phase=5"
+
+[[goal]]
+figure = "power_mw"
+max = 30.0
