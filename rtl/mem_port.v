@@ -46,20 +46,28 @@ module mem_port (
             sending <= 1'b0;
             beats_to_send <= 3'd0;
             nibbles <= 20'd0;
-            cmd <= 5'd0;
         end else if (fill_accept) begin
             sending <= 1'b1;
             beats_to_send <= 3'd5;
             nibbles <= fill_address[19:0];
-            cmd <= {3'b100, fill_address[21:20]};
         end else if (sending & (beats_to_send != 3'd0)) begin
             beats_to_send <= beats_to_send - 3'd1;
             nibbles <= {nibbles[15:0], 4'd0};
-            cmd <= {1'b1, nibbles[19:16]};
         end else begin
             sending <= 1'b0;
-            cmd <= 5'd0;
         end
+    end
+
+    // CK_OUT leaves from the clock net of the command flops, so they stay on the free clock
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            cmd <= 5'd0;
+        else if (fill_accept)
+            cmd <= {3'b100, fill_address[21:20]};
+        else if (sending & (beats_to_send != 3'd0))
+            cmd <= {1'b1, nibbles[19:16]};
+        else
+            cmd <= 5'd0;
     end
 
     // fill fifo read side
