@@ -143,5 +143,59 @@ foreach {inst clock_pin} $memory_pins {
         [expr {$flop_mean - [insertion [get_pins $name/$clock_pin] slow]}] [worst $into] [worst $read]]
 }
 puts $report [format "lead against the mean clk flop insertion of %.3f ns" $flop_mean]
+
+# clock gates as nodes of the tree: each gate's registers, their insertion against the gate's own
+# clock pin, and the setup slack of its enable at the slow corner
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    set buffers 0
+    while {$net ne "NULL"} {
+        set source ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set source $candidate
+            }
+        }
+        if {$source eq ""} {
+            return [list [$net getName] $buffers]
+        }
+        set inst [$source getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return [list [$inst getName] $buffers]
+        }
+        incr buffers
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list none $buffers]
+}
+set gates {}
+set sinks [open $::env(CLOCK_SINKS) w]
+puts $sinks "instance\tcell\tsource\tbuffers"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [clock_source $clock] source buffers
+    puts $sinks "[$inst getName]\t[[$inst getMaster] getName]\t$source\t$buffers"
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        dict set gates [$inst getName] source $source
+    }
+    dict lappend registers $source [$inst getName]
+}
+close $sinks
+puts $report ""
+puts $report "clock gates, slow corner"
+puts $report [format "%-52s %9s %9s  %-23s %7s %9s" "gate" "fed from" "gate clk" "registers" "lead" "enable"]
+foreach gate [dict keys $gates] {
+    set loads [expr {[dict exists $registers $gate] ? [dict get $registers $gate] : {}}]
+    set gate_insertion [insertion [get_pins $gate/CLK] slow]
+    set load_insertions [lmap load $loads {insertion [get_pins $load/CLK] slow}]
+    set lead [expr {[llength $load_insertions] ? [tcl::mathop::+ {*}$load_insertions] / [llength $load_insertions] - $gate_insertion : 0.0}]
+    set source [dict get $gates $gate source]
+    puts $report [format "%-52s %9s %6.3f ns  %-23s %4.3f %9s" $gate \
+        [expr {[dict exists $gates $source] ? "gate" : "clk"}] $gate_insertion [span $load_insertions] $lead \
+        [format "%6.3f" [get_property [get_pins $gate/GATE] slack_max]]]
+}
 close $report
 puts "clock report: [expr {[llength $memory_pins] / 2}] memory clock pins written to $::env(CLOCK_REPORT)"

@@ -221,6 +221,13 @@ foreach term [$block getBTerms] {
     }
 }
 set cmd_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $cmd_clocks] 0]
+set net [$block findNet $cmd_net]
+while {[set source [driver $net]] ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$source getInst] getMaster] getName]]} {
+    set net [[[$source getInst] findITerm A] getNet]
+}
+if {$source ne "" && [string match sg13g2_slgcp_* [[[$source getInst] getMaster] getName]]} {
+    error "cts: the CMD flops are clocked behind [[$source getInst] getName], so CK_OUT would stop with it"
+}
 $ck_out_input connect [$block findNet $cmd_net]
 $ck_out_inverter setLocation {*}[[[driver [$block findNet $cmd_net]] getInst] getLocation]
 detailed_placement

@@ -138,7 +138,7 @@ CLOCK_REPORT = $(FINAL)/clock_report.txt
 clock-report: $(CLOCK_REPORT)
 
 $(CLOCK_REPORT): $(FINAL)/bagley_chip.odb flow/clock_report.tcl
-	CLOCK_REPORT=$@ $(call layout,flow/clock_report.tcl,$(FINAL)/clock_report.log) \
+	CLOCK_REPORT=$@ CLOCK_SINKS=$(FINAL)/clock_sinks.tsv $(call layout,flow/clock_report.tcl,$(FINAL)/clock_report.log) \
 	    || { grep -E '^Error' $(FINAL)/clock_report.log; exit 1; }
 
 check-clock: $(FINAL)/bagley_chip.odb

@@ -58,6 +58,26 @@ foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
             $earliest $latest $spread_limit]
 }
 
+# CK_OUT runs free: its path from the CLK_IN pad holds only buffers and inverters, no clock gate
+set net [[[$block findInst u_pad_CK_OUT] findITerm c2p] getNet]
+set stages 0
+while {$net ne "NULL"} {
+    set source ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [$iterm getInst]
+        }
+    }
+    if {$source eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+        break
+    }
+    incr stages
+    set net [[$source findITerm A] getNet]
+}
+set origin [expr {$source eq "" ? "no driver" : "[$source getName] ([[$source getMaster] getName])"}]
+result ck_out [expr {$source ne "" && [$source getName] eq "u_pad_CLK_IN"}] \
+    "CK_OUT reaches back through $stages buffers and inverters to $origin"
+
 # delay cells and hold buffers in the standard-cell area, fill cells left out
 set cell_area 0.0
 set hold_area 0.0
