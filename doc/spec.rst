@@ -93,6 +93,68 @@ distribution table (enabled on a beam test, a BEAM write, an engine reset and
 while the clk reset is held, so that it loads its start values), the register
 file (enabled on a write) and the storage of both FIFOs (enabled on a push).
 
+Clock gating
+------------
+
+The registers that hold between writes are gated too, so that only the logic that
+changes takes a clock edge. A gated register keeps its own load, set and clear
+conditions in its D logic, so a gate that opens more often than needed changes no
+value and costs only power. Each enable is a register or a small decode of
+registers, never the insert stage's beam, merge or replacement decision, because
+the gate's clock pin leads its registers by the gate and the leaf stage. Every
+enable also holds while the unit's clk reset is asserted, so that the reset
+values load on a clock edge as well. No gate stands below another gate, except
+the bin, distribution-table and current-map gates below the engine gate, and
+SCAN_EN opens every gate in scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Unit
+     - Gated group
+     - Enable
+   * - ``wlr_unit``
+     - next liveness map, 16 groups of 64 slots
+     - an engine clear or frame swap, or the update register holding a slot of the group
+   * - ``wlr_unit``
+     - pending map, 16 groups of 64 slots
+     - an engine clear, the store register holding a slot of the group, or a
+       WLR_POP request while the head is in the group
+   * - ``wlr_unit``
+     - WLR_RECORD readout register (64 bits)
+     - an engine clear, or a record fetch returning from the record memory
+   * - ``wlr_unit``
+     - current liveness map (1,024 bits)
+     - the frame swap
+   * - ``wlr_unit``, ``score_store``
+     - read register of the record memory and of each score bank (64 bits each)
+     - a read issued at the previous edge, held in a register beside the memory
+   * - ``mem_port``
+     - request registers (24 bits)
+     - a fill request from the cache, or a request being sent
+   * - ``mem_port``
+     - fill word and its index (66 bits)
+     - a beat owed and waiting in the fill FIFO
+   * - ``engine_ctrl``
+     - cost base (32 bits)
+     - an engine reset, or the bank take state
+   * - ``engine_ctrl``
+     - frame count and the first-frame flag (17 bits)
+     - an engine reset, or the swap and end states of a frame
+   * - ``score_writer``
+     - dropped-frame counter (32 bits)
+     - a score reset, or a waiting FIFO entry while neither bank is empty
+
+The free-running registers that remain take every edge for a reason. They are
+the synchronizers and FIFO pointers, the one-cycle pulses, the engine state,
+the memory command register (CK_OUT leaves from its clock net),
+groups of fewer than 16 bits that share an enable, and groups whose only load
+condition is a combinational decision: the record data register and the
+live-slot counters (loaded by the insert stage's commit), the free-slot search
+window, pointer and queue (loaded by the search), and the SPI read data register,
+which sclk samples without a synchronizer.
+
 
 Units and memories
 ==================
