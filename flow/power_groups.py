@@ -108,20 +108,26 @@ def main():
     missing = [instance for instance in sinks if instance not in power]
     if missing:
         sys.exit(f"power_groups: {len(missing)} clock sinks have no power figure, first {missing[0]}")
+    gates = {instance for instance, (cell, _) in sinks.items() if cell.startswith("sg13g2_slgcp")}
     registers = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for instance, (cell, source) in sinks.items():
         if not re.match(r"sg13g2_s?dfrbp|sg13g2_dllrq", cell):
             continue
-        clock = "free" if source == CLOCK_ROOT else "gated"
+        clock = "free" if source == CLOCK_ROOT else "gated" if source in gates else "other"
         entry = registers[(clock,) + group_of(instance)]
         entry[0] += 1
         entry[1] += rates.get(instance + ".CLK", float("nan")) / 2
         entry[2] += rates.get(instance + ".Q", 0.0) / 2
         entry[3] += power[instance][1]
-    for clock in ("free", "gated"):
+    titles = {
+        "free": "registers that take every clk edge, with no gate between them and the CLK_IN pad",
+        "gated": "registers behind a clock gate",
+        "other": "registers of the rck, sck and sclk domains",
+    }
+    for clock in ("free", "gated", "other"):
         rows = [(key, value) for key, value in registers.items() if key[0] == clock]
         print()
-        print(f"registers on the {clock} clock (clk domain and its gates; rates are per register, in the workload)")
+        print(f"{titles[clock]} (clock and data rates per register, in the workload)")
         print(f"{'unit':18s} {'group':38s} {'registers':>9s} {'clock MHz':>9s} {'data /s':>9s} {'mW':>7s}")
         count = 0
         watts = 0.0
