@@ -254,3 +254,74 @@ record_race). Flow figures after the clock tree are on placement wires.
        three-arc token takes three accesses in three clocks.
      - Fixed. three_arc (FIGURE hit_arcs_per_kcycle on all-hit three-arc
        tokens) passes and measures 1000, and workload measures 999.
+
+Release 1.1
+===========
+
+The plan of release 1.1 for the clock gating came with four review findings
+(P1 to P4), taken before the RTL changed. The testbench and the cases of
+release 1.0 stayed as they were, so the new tests are a case and checks of
+their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, outcome
+   * - P1
+     - A gate held open clocks its group every cycle, as release 1.0 did, and
+       passes every bench run. A gate that misses the swap term shows only
+       when a slot of its group is reused after a swap, which no release 1.0
+       case may reach.
+     - high
+     - Each gated register keeps its exact set and clear in its D logic, so an
+       open gate changes no value. A watch of every new gate computes the
+       group's events on its own and fails on an edge without one. A new case
+       reuses a slot of every group after a swap.
+     - check-gates passes on the workload and ring_wrap (41 gates, no edge
+       without an event), check-gates-bad fails with all 41 gates held open and
+       every instance flagged. ring_wrap passes against the model and
+       check-ring shows the reuse in 16 of 16 groups.
+       The sign-off's mutant run of release 1.1 (run 16) caught 25 of 30 over
+       all modules and 16 of 20 in control logic; the all-module bar of 26
+       is missed and listed as open (see the run record *Release 1.1*).
+   * - P2
+     - The gate's clock pin leads its registers by the gate and the leaf
+       stage, so an enable taken from the insert stage's beam, merge or
+       replacement decision runs into the loop that cannot be pipelined.
+     - medium
+     - Enables come from registers or small decodes of them: the update and
+       store registers, the pop request, the engine state and the read issued
+       at the previous edge. The record data register and the live-slot
+       counters, whose only load condition is the commit decision, stay on
+       the free clock.
+     - The sign-off's slack, gating checks included, passes in both modes at
+       all three corners (run 16). The clock report lists every gate; the
+       worst enable slack of the new gates is +2.99 ns against a lead of
+       0.56 to 0.84 ns.
+   * - P3
+     - The plan named two 1,024-bit maps among 2,410 free-running registers
+       while the size section counts three maps, so the per-register power
+       and the saving could not both be right.
+     - medium
+     - The current map already had its own gate, opened at the swap. The
+       free-running registers are recounted by clock net from the routed
+       netlist and each group's power is taken from the per-instance report.
+       No new gate stands below another gate.
+     - The run record *Release 1.1* recounts 2,845 free-running registers
+       (11.93 mW) in release 1.0 and 373 (1.48 mW) in release 1.1, by unit
+       and group, with the workload power of 39.14 and 25.71 mW.
+   * - P4
+     - The plan said record writes stall when no slot is free, but with every
+       slot live in both banks the stall could never end, since the current
+       bank frees its links only at the swap.
+     - low
+     - None in the design. The specification drops the successor and counts
+       it when every slot is live, and the RTL does so.
+     - ring_wrap reaches the all-live state (76 successors dropped and
+       counted), and the bench compares WLR_DROPPED and the record-dropped
+       interrupt with the model every frame. It passes.

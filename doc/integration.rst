@@ -262,7 +262,7 @@ high.
      - none
      - Asynchronous, with 10 ns from the pin to every reset synchronizer and no hold check.
 
-Each budget was met in both modes at all three corners in run 9.
+Each budget was met in both modes at all three corners in run 16.
 The margins left at each port are derived in *Port and memory timing budget*, section Interfaces.
 
 
@@ -407,8 +407,8 @@ Hand-off views
 Figures
 =======
 
-The figures come from run 9, the whole sign-off run on the final layout, and from the project's
-own checks on that layout (run record *Sign-off*).
+The figures come from run 16, the whole sign-off run on the layout of release 1.1, and from the
+project's own checks on that layout (run record *Release 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -420,68 +420,78 @@ own checks on that layout (run record *Sign-off*).
      - Run
    * - setup slack at the slow corner, func / shift
      - 0 at 100 MHz / 20 MHz
-     - +1.017 / +4.769 ns
-     - 9
+     - +1.016 / +4.815 ns
+     - 16
    * - hold slack, func and shift
      - 0
-     - +0.106 ns
-     - 9
+     - +0.111 ns
+     - 16
    * - clock insertion, CLK_IN pad to every flop and SRAM clock pin, slow / fast
      - 3.5 ns
-     - 3.000 / 1.156 ns
-     - 9
+     - 3.140 / 1.200 ns
+     - 16
    * - spread of arrival, slow / fast
      - 0.6 ns
-     - 0.425 / 0.146 ns
-     - 9
+     - 0.443 / 0.153 ns
+     - 16
    * - SRAM clock pin insertion, slow / fast
      -
-     - 2.574 to 2.761 / 1.011 to 1.078 ns
-     - 9
+     - 2.698 to 2.893 / 1.046 to 1.121 ns
+     - 16
    * - SRAM clock pin lead over the mean clk flop, slow
      - about 0.15 ns
-     - 0.14 to 0.33 ns
-     - 9
+     - 0.13 to 0.33 ns
+     - 16
    * - worst hold slack into the SRAMs, slow / fast
      - 0
-     - +0.307 / +0.124 ns
-     - 9
+     - +0.272 / +0.114 ns
+     - 16
    * - hold cells
      - under 8 % of standard-cell area
-     - 1,520 cells, 1.35 %
-     - 9
-   * - power, func, typical corner
-     -
-     - 39.14 mW
-     - 9
+     - 908 cells, 0.87 %
+     - 16
+   * - power, func, typical corner, workload run
+     - 30.0 mW
+     - 25.71 mW
+     - 16
    * - static IR drop, worse of VDD and VSS
      - 3 % of 1.2 V
-     - 1.82 % (21.9 mV, VSS)
-     - 9
+     - 0.96 % (11.5 mV, VSS)
+     - 16
    * - current density, worst Metal1 / TopMetal2
      - 1 / 16 mA/um
-     - 0.34 / 0.83 mA/um
-     - 9
+     - 0.31 / 0.26 mA/um
+     - 16
    * - utilization of the core less the keep-out
      - 52 %
-     - 52.03 %
-     - 9
+     - 52.11 %
+     - 16
    * - die area
      - 12,400,000 to 12,520,000 um2
      - 12,518,010 um2
-     - 9
+     - 16
    * - cells, by the sign-off's count
      - 66,000
-     - 51,547
-     - 9
+     - 51,653
+     - 16
    * - DRC with density, LVS
      - no marker, every item
      - 0 markers, 24 of 24
-     - 9
+     - 16
    * - load on the MISO pad, slow corner
      - end of its table, 10 pF
      - 9.85 pF with the 9.5 pF board load
-     - 9
+     - 16
+
+Power by supply
+---------------
+
+The sign-off reports power by cell, not by supply. Of the 25.71 mW of the workload run (run 16),
+the core cells and SRAMs draw 8.24 mW from VDD. The pad cells draw 17.47 mW, most of it from IOVDD
+in the output drivers that charge the board loads. CK_OUT alone takes 15.82 mW, since it drives
+10 pF at 3.3 V and 100 MHz whether or not the memory port is busy. The scan output pads take
+1.39 mW in func, because each follows the last flop of its chain. The core's share fell from
+22.51 mW in release 1.0 to 8.24 mW, and the clock gating of the specification is the reason.
 
 
 What the sign-off did not judge

@@ -890,8 +890,8 @@ counted at the size of its scan flop. The core is sized for that area plus
 1,111,874 um2, so the core area is (2.949 + 1.112) / 0.52 + 0.09 = 7.900 mm2,
 where 0.09 mm2 is the keep-out. Its side of 2,810.7 um is rounded to the grid
 common to the cell sites and rows (30.24 um), which gives a core of 2,812.32 um
-square. The routed layout of run 9 holds 52.03% utilization, and the placed one
-of run 7 held 51.45%.
+square. The routed layout of release 1.1 (run 16) holds 52.11% utilization, and
+the placed one of run 7 held 51.45%.
 
 The core lies 362.88 um inside the die edge on each side. The pads stand 140 um
 inside the edge and are 180 um deep, and the rest, rounded up to the grid, holds
@@ -1042,31 +1042,39 @@ instead.
 
 Up to run 8 the SRAM clock pins were scheduled 0.3 ns ahead of the flops, which
 took 0.27 ns more from the paths into the macros than the read paths needed, and
-put the spread at 0.567 ns. The figures below are those of the final layout, from
-the SRAM clock-pin report and the sign-off run 9.
+put the spread at 0.567 ns. The figures below are those of the final layout of
+release 1.1, from the SRAM clock-pin report and the sign-off run 16.
+
+Each clock gate is a node of the tree. The placement puts the gate beside its
+registers, and the tree builder hangs the leaf buffers below it, so the gated
+registers are balanced against every other flop and SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Routed clock tree (run 9)
+   * - Routed clock tree (run 16)
      - Value
    * - Insertion, slow / fast
-     - 3.000 ns / 1.156 ns
+     - 3.140 ns / 1.200 ns
    * - Spread of arrival (skew), slow / fast
-     - 0.425 ns / 0.146 ns
+     - 0.443 ns / 0.153 ns
    * - SRAM clock pin arrival, slow / fast
-     - 2.574 to 2.761 ns / 1.011 to 1.078 ns
+     - 2.698 to 2.893 ns / 1.046 to 1.121 ns
    * - SRAM clock pin lead over the mean clk flop, slow
-     - 0.14 to 0.33 ns
+     - 0.13 to 0.33 ns
    * - Worst hold slack into the SRAMs, slow / fast
-     - +0.307 ns / +0.124 ns
+     - +0.272 ns / +0.114 ns
    * - Hold delay cells
-     - 1,520, 1.35% of standard-cell area
+     - 908, 0.87% of standard-cell area
+   * - Clock gates, of them added for power
+     - 90, 41
+   * - Lead of a new gate's clock pin over its registers, slow
+     - 0.56 to 0.84 ns
    * - Worst setup slack, slow, mode func
-     - +1.017 ns
+     - +1.016 ns
    * - Worst hold slack, both modes
-     - +0.106 ns
+     - +0.111 ns
 
 
 Margins
@@ -1107,6 +1115,19 @@ pins adds that much to each. Any logic between a macro and its flop would
 consume this margin, which is why there is none. The lead costs the SRAM input
 paths 0.15 ns of setup, which they can spare because the macros' input setup
 times are small or negative.
+
+Clock gate enables
+------------------
+
+A gate's latch must hold its enable before the clock edge reaches the gate,
+which leads the gated registers by the gate's own delay and the leaf stage
+below it, 0.56 to 0.84 ns at the slow corner in the routed layout. Because the
+two clock paths part high in the tree, the OCV derate applies to most of the
+insertion. Every enable of the gates added for power is therefore a register or
+a small decode of registers, and the worst of their setup slacks at the gate is
++2.99 ns at the slow corner (run 16). An enable taken from the insert stage's
+commit decision would instead arrive late in the cycle, which is why the record
+data register and the live-slot counters stay on the free clock.
 
 SRAM hold
 ---------

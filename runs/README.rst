@@ -206,6 +206,61 @@ standard-cell area. Each run has its record beside this table.
      - 51,547
      - 1.119
      - release.rst, signoff_run12r.txt
+   * - 13
+     - 58ed621 with the word-link unit's gates only
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst (7)
+   * - 14
+     - commit cc36cb6
+     - power, ``make check-clock``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 51,653
+     - n/a
+     - release_1_1.rst (8)
+   * - 15
+     - commit 176cdc1
+     - sign-off timing group, power
+     - +1.016
+     - 0
+     - +0.111
+     - 0
+     - n/a
+     - 51,653
+     - 1.125
+     - release_1_1.rst
+   * - 16
+     - build of 118f915, ring-wrap extra bench
+     - whole sign-off, ``--record``
+     - +1.016
+     - 0
+     - +0.111
+     - 0
+     - 0 markers
+     - 51,653
+     - 1.125
+     - release_1_1.rst, signoff_run16.txt
+   * - 17m, 17p, 17h, 17s
+     - sources of 7295100 with the sign-off at version 1.6d
+     - mutants alone: as committed, patience 15, and two holds of the gates' test enable
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst (9)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -222,6 +277,10 @@ and the ports above Metal5), and the electrical check on the MISO pad stayed ope
 (6) The machine ran out of memory with run 11r beside it, and the sign-off run's main process was
 killed after 24 minutes, with every check up to ir passed; the verdict step of ``make signoff``
 then failed.
+(7) 27.09 mW, under the goal with the word-link unit's gates alone.
+(8) 8.90 mW, with CK_OUT stopped behind the memory port's request gate; ``make check-clock`` failed
+on its CK_OUT item, as it must.
+(9) 25 of 30 and 16 of 20 in all four, with the same five survivors over all modules.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 12 (``make clock-report``), the same
 layout as runs 9 to 11. ``signoff_run7.txt`` to ``signoff_run9.txt``, ``signoff_run11r.txt``,

@@ -1,0 +1,205 @@
+Release 1.1
+===========
+
+Release 1.1 gates the clocks of the registers that took every clk edge in release 1.0, to bring
+the workload power under the goal of 30.0 mW. Function, ports, pads, macros, floorplan rows,
+outline and every other target are those of release 1.0. The figures of release 1.0 are those of
+run 12. ``make final`` and ``signoff run --only power`` on a new build of commit 58ed621 gave
+39.145 mW, the figure of run 12 to the last digit, and that build is the one whose registers are
+counted below.
+
+Free-running registers of release 1.0
+-------------------------------------
+
+The clock report writes, for each register, the cell that drives its clock net once buffers and
+inverters are passed (``clock_sinks.tsv``), and ``flow/power_groups.py`` joins that list with the
+sign-off's per-instance power and pin activity of the workload run (typical corner, 226,323
+cycles). In release 1.0, 2,845 registers had no gate between them and the CLK_IN pad. They drew
+11.93 mW of the 14.85 mW in register clock pins. The larger groups were these:
+
+==============  ==============================  =========  =========  ==============  =======
+Unit            Group                           Registers  Clock      Data (toggles   mW
+                                                                      per second)
+==============  ==============================  =========  =========  ==============  =======
+wlr_unit        live_next (next liveness map)       1,024  100 MHz                60    4.390
+wlr_unit        pending                             1,024  100 MHz                38    4.382
+wlr_unit        scan_window                            64  100 MHz                62    0.271
+mem_port        fill_word_data                         64  100 MHz            74,686    0.260
+wlr_unit        store_data                             64  100 MHz             3,942    0.251
+wlr_unit        read register of the record            64  100 MHz             3,942    0.249
+                memory
+wlr_unit        wlr_record                             64  100 MHz             3,942    0.249
+score_store     read registers of both banks          128  100 MHz           202,625    0.486
+score_writer    score_dropped                          32  100 MHz                 0    0.137
+engine_ctrl     cost_base                              32  100 MHz               180    0.129
+reg_file        spi_read_data                          32  100 MHz            24,826    0.128
+mem_port        nibbles                                20  100 MHz           125,662    0.086
+engine_ctrl     frame_count                            16  100 MHz               138    0.066
+all others                                            217  100 MHz                      0.846
+total                                               2,845                              11.930
+==============  ==============================  =========  =========  ==============  =======
+
+By unit: ``wlr_unit`` 2,409 registers (10.20 mW), ``mem_port`` 122, ``score_store`` 130,
+``score_writer`` 69, ``engine_ctrl`` 66, ``reg_file`` 47 and the clk reset synchronizer 2.
+
+The change
+----------
+
+41 gates were added, each a ``bagley_clock_gate``: 16 over the next liveness map and 16 over the
+pending map (64 slots each), one over WLR_RECORD, one over the read register of each of the three
+memories on clk (the record memory and both score banks), two in the memory port, two in the
+engine control and one over the dropped-frame counter. The specification's clock-gating section
+lists each group with its enable. Every enable is a register or a small decode of registers, and
+every gated register keeps its own load, set and clear conditions. 2,472 registers moved behind a
+gate. 373 stay on the free clock (1.48 mW), each for a reason the specification gives: the record
+data register, the live-slot counters, the free-slot search window and pointers, the SPI read data
+register, synchronizers, FIFO pointers, pulses and groups under 16 bits.
+
+The first layout with all the gates (commit cc36cb6, run 14) drew 8.90 mW, with CK_OUT toggling at
+2.5 MHz. The clock tree forwards CK_OUT from the clock net of the CMD flops, and the command
+register had joined the request group behind ``u_request_gate``, so CK_OUT stopped whenever no
+request was under way. The bench passed on that layout, because the memory model samples CMD on
+CK_OUT. Commit 176cdc1 moved the command register back to the free clock, the tree step now stops
+if the CMD flops sit behind a gate, and ``make check-clock`` traces CK_OUT back to the CLK_IN pad
+(on the layout of run 14 it failed: "CK_OUT reaches back through 6 buffers and inverters to
+u_core.u_mem_port.u_request_gate.u_gate").
+
+Before and after
+----------------
+
+===========================================  ========================  ========================
+Figure                                       Release 1.0 (run 12)      Release 1.1 (run 16)
+===========================================  ========================  ========================
+workload power, typical corner               39.14 mW                  25.71 mW
+ pads (CK_OUT alone)                         16.63 mW (15.82)          17.47 mW (15.82)
+ register clock pins and state               14.85 mW                  4.42 mW
+ clock tree buffers                          7.29 mW, 1,950 buffers    3.38 mW, 1,932 buffers
+ clock gates                                 0.03 mW, 49 gates         0.09 mW, 90 gates
+ logic and SRAMs                             0.35 mW                   0.35 mW
+registers on the free clock                  2,845 (11.93 mW)          373 (1.48 mW)
+cells, the sign-off's count                  51,547                    51,653
+standard-cell area                           1.119 mm2                 1.125 mm2
+utilization of the core less the keep-out   52.03 %                   52.11 %
+setup slack, slow corner                     +1.017 ns func,           +1.016 ns func,
+                                             +4.769 ns shift           +4.815 ns shift
+hold slack                                   +0.106 ns                 +0.111 ns
+insertion, slow / fast                       3.000 / 1.156 ns          3.140 / 1.200 ns
+spread, slow / fast                          0.425 / 0.146 ns          0.443 / 0.153 ns
+hold cells                                   1.35 % (1,520)            0.87 % (908)
+static IR drop, worse rail                   1.82 % (21.9 mV)          0.96 % (11.5 mV, VSS)
+DC current density, worst Metal1 pin         0.34 mA/um                0.31 mA/um
+wire length                                  4.74 m                    4.81 m
+===========================================  ========================  ========================
+
+The pads rose by 0.84 mW. In func the scan output pads follow the last flop of their chains, and
+after the new stitch order SCAN_OUT[1] ends on a flop that toggles more (1.29 mW against 0.49 mW).
+The RTL freeze of this release covers the clock gates only, so the scan outputs are left as they
+are.
+
+The gates in the clock tree
+---------------------------
+
+Each gate is a node of the tree: the placement puts it beside its registers, and the tree builder
+hangs its leaf buffers below it. The clock report lists every gate with its clock pin's
+insertion, its registers' insertion and their lead over the gate, and the setup slack of its
+enable at the slow corner. For the 41 new gates the lead runs from 0.557 to 0.835 ns and the worst
+enable slack is +2.991 ns. No new gate is fed from another gate. The insertion over every flop and
+memory clock pin stays under 3.5 ns and the spread under 0.6 ns at both corners (``make
+check-clock``), and the sign-off's slack, which includes the gating checks, passes in both modes at
+all three corners.
+
+Runs
+----
+
+Run 13 was a trial layout with the word-link unit's gates alone, on a working copy of 58ed621: 27.09
+mW. Run 14 is the layout of cc36cb6 (8.90 mW, CK_OUT stopped). Run 15 is the layout of 176cdc1:
+25.71 mW, and the sign-off's timing group (parasitics, slack, clocks, electrical, crossings,
+structure) passed.
+
+Run 16 is ``signoff run signoff/bagley.toml --record`` on the build of 118f915, with the ring-wrap
+case as an extra bench (55 min). 28 checks passed, among them the power goal (25.71 mW), slack,
+clocks, gatesim on both netlists, IR drop, DRC with density, LVS, rtl and equiv. Mutants failed,
+and the record renewed ``signoff.csv``::
+
+    PASS  ir           2 of 2 items passed, 1492 s
+    FAIL  mutants      1 of 2 items passed, 2228 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  lvs          24 of 24 items passed, 2574 s
+    PASS  drc          3 of 3 items passed, 3042 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL bagley (not signed off): 28 passed; failed: mutants
+
+The record moved these figures: power from 39.14 to 25.71 mW, cells from 51,547 to 51,653,
+standard-cell area from 1.119 to 1.125 mm2, wire length from 4.74 to 4.81 m, timed endpoints from
+49,890 to 49,988 and excepted endpoints from 928 to 936. Setup and hold slack stayed within 5 ps.
+
+Mutants
+-------
+
+The RTL's new text changed the draw. Of the 30 mutants over all modules, five survived, against
+four that the bar allows (numbers as in run 16):
+
+========  ============================================  =============================================
+Mutant    Fault                                         Why no run catches it
+========  ============================================  =============================================
+4         ``update_valid`` stuck at 1 in the next map's  A group's gate opens only on an update of one
+          update bit                                    of its slots, a clear or the reset, so the
+                                                        extra bit is written only when it is written
+                                                        anyway
+9         the engine gate's test enable inverted        the engine clock never stops, which costs only
+                                                        power; ``make check-gate`` catches it
+11        ``ahead_valid`` without reset                 no bench run reaches it; whether any input
+                                                        order makes it visible was not settled
+12        bit 3 of the divider count's next value       the count still takes 16 steps and is read
+          inverted                                      only as equal to 1
+31        ``head_pending`` stuck at 0 in the first      with the head pending, the lowest pending slot
+          head advance                                  at or above the head is the head itself
+========  ============================================  =============================================
+
+Mutants 4 and 31 change no output, so the sign-off should replace them after its proof. Its proof
+of each surviving mutant runs with a limit of 20 s of CPU time, and on this design it never
+finishes: the same proof script on two identical copies of the design (the mutant run's own
+``proof.blif`` against its ``proof.aig``) took 224 s of CPU, 161 s of it in the last step. In
+release 1.0 the same proof settled mutant 29 (then the same head advance fault) in run 9 and not
+in run 12. Run 16m, the mutant check alone on the same sources, gave the same five survivors.
+The control-logic draw passed with 16 of 20. The item is listed in ``tb/pending`` with its
+reason.
+
+The sign-off command on this machine is now at version 1.6d, whose mutant check sets aside a
+mutant that shows only when a clock gate's test pin rises, where the scan insertion's list holds
+that input at 0. Four mutant runs on the sources of 7295100 tried it (the mutant check alone, 6
+jobs, about 13 minutes each):
+
+=====  ==============================================================  =========================
+Run    Change from the committed configuration                         Result
+=====  ==============================================================  =========================
+17m    none                                                            25 of 30, 16 of 20
+17p    patience 15 in place of 3                                       25 of 30, 16 of 20
+17h    the gates' test pins (``sg13g2_slgcp_1/SCE``) held at 0 too      25 of 30, 16 of 20
+17s    the SCAN_EN pad's core pin (``u_pad_SCAN_EN/p2c``) held at 0     25 of 30, 16 of 20
+=====  ==============================================================  =========================
+
+In all four the proof of each survivor still ran under ``prlimit --cpu=20``, and the search that
+would set mutant 9 aside found its effect in the first frame (the tool's own log of that search).
+The same five survivors stood in each run, and the two holds were not kept. The item stays in
+``tb/pending`` with a reason that starts with 'tool:'.
+
+Three of the survivors were re-read against the RTL. Mutant 12 inverts bit 3 of the divider
+count's next value on every cycle, in the reload and the decrement alike; the count then runs 24,
+31, 22, 29, 20, 27, 18, 25, 16, 7, 14, 5, 12, 3, 10, 1, which is sixteen steps as in the RTL, so
+the quotient and its timing are the same. Mutant 11 leaves ``ahead_valid`` set through RST_N. The
+token reader runs on the engine's gated clock, which after RST_N passes edges only for a BEAM
+write, a frame or an engine reset, and a frame start clears the flag. The bench run reset_rst with
+each of the eight cases (the mutant run's own bench binary, mutant 11 on) passed for the six cases
+that pass without the mutant; full_bank and ring_wrap reach the bench's watchdog in reset_rst with
+or without it. Whether a BEAM write after RST_N can make the flag visible was not settled. Mutant 9 holds the engine
+gate open, which costs power only, and ``make check-gate`` fails on it.
+
+``make check-survivors`` stands in for the missing proof of mutants 4 and 31, as a simulation: it
+builds the RTL and a copy with each mutant's one line changed, runs the twelve bench runs and
+ring_wrap on each with a trace of every register of ``wlr_unit`` at every cycle, and requires
+identical traces and passing runs. Both mutants gave 13 of 13 runs and 5,672,437 cycles identical.
+Its failing case, a copy that never sets the update bit, differed in both of its runs (workload
+from trace line 72,932, ring_wrap from line 38,767, where the bench also failed). A simulation
+covers only the bench's inputs; it is not a proof.
+
