@@ -68,7 +68,7 @@ Before and after
 ----------------
 
 ===========================================  ========================  ========================
-Figure                                       Release 1.0 (run 12)      Release 1.1 (run 16)
+Figure                                       Release 1.0 (run 12)      Release 1.1 (run 17)
 ===========================================  ========================  ========================
 workload power, typical corner               39.14 mW                  25.71 mW
  pads (CK_OUT alone)                         16.63 mW (15.82)          17.47 mW (15.82)
@@ -132,6 +132,45 @@ and the record renewed ``signoff.csv``::
 The record moved these figures: power from 39.14 to 25.71 mW, cells from 51,547 to 51,653,
 standard-cell area from 1.119 to 1.125 mm2, wire length from 4.74 to 4.81 m, timed endpoints from
 49,890 to 49,988 and excepted endpoints from 928 to 936. Setup and hold slack stayed within 5 ps.
+
+Run 17 is ``make signoff`` from a clean clone of caa5380, build/ empty, with only PATH, PDK_ROOT,
+FLOW_HOME, PYTHON_EXE and an empty HOME set (138 minutes: the flow to GDS, 91 minutes of sign-off
+at 8 jobs, then the own checks and the hand-off). Its final DEF is the same byte for byte as that
+of a working build of 7295100. The sign-off gave SIGNOFF OPEN: 29 checks passed, among them the
+record (17 of 17 figures as recorded in run 16) and the power goal, and the mutant item was open
+with the reason from ``tb/pending`` (``signoff_run17.txt``)::
+
+    PASS  power        6 of 6 items passed, 847 s
+    PASS  ir           2 of 2 items passed, 2569 s
+    OPEN  mutants      1 of 2 items passed, 3704 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  lvs          24 of 24 items passed, 4238 s
+    PASS  drc          3 of 3 items passed, 5440 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN bagley (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The 23 steps of the own checks that follow passed ("23 passed, 0 failed"): every check on the
+layout of run 17, each failing case failing as it must, and the hand-off views. The clock report
+(``clock_report.txt``) and the layout picture in ``runs/`` come from this layout, and
+``release_1_1_reports.txt`` holds excerpts of its power and timing reports: the power split
+(pads 17.47 mW, registers 4.42, clock tree 3.50, logic 0.21, SRAMs 0.11), every func slack item
+and the worst setup and hold paths.
+
+Run 17r is ``signoff run signoff/bagley.toml --release -j 8`` on the build of run 17 (91 minutes).
+The same 29 checks passed, among them coverage on the design's own bench alone (99.4 % of lines,
+97.1 % of branches) and DRC with density, with the kit's extra rules left out as the sign-off does
+at a release of over 10,000 cells. The mutant bar failed, since a release admits no pending item,
+and the verdict was SIGNOFF FAIL (``signoff_run17r.txt``)::
+
+    FAIL  mutants      1 of 2 items passed, 3514 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  lvs          24 of 24 items passed, 4399 s
+    PASS  drc          3 of 3 items passed, 5446 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL bagley (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is therefore not signed off and has no tag. Every target other than the mutant bar,
+the power goal among them, passed at the release bars.
 
 Mutants
 -------
