@@ -227,8 +227,9 @@ Three of the survivors were re-read against the RTL. Mutant 12 inverts bit 3 of 
 count's next value on every cycle, in the reload and the decrement alike; the count then runs 24,
 31, 22, 29, 20, 27, 18, 25, 16, 7, 14, 5, 12, 3, 10, 1, which is sixteen steps as in the RTL, so
 the quotient and its timing are the same. Mutant 11 leaves ``ahead_valid`` set through RST_N. The
-token reader runs on the engine's gated clock, which after RST_N passes edges only for a BEAM
-write, a frame or an engine reset, and a frame start clears the flag. The bench run reset_rst with
+reading then was that the token reader, on the engine's gated clock, sees no edge after RST_N
+before a frame start clears the flag; that reading was wrong (section *Survivor 11 traced*
+below: the gate stays open after RST_N until the cache tag sweep ends). The bench run reset_rst with
 each of the eight cases (the mutant run's own bench binary, mutant 11 on) passed for the six cases
 that pass without the mutant; full_bank and ring_wrap reach the bench's watchdog in reset_rst with
 or without it. Whether a BEAM write after RST_N can make the flag visible was not settled. Mutant 9 holds the engine
@@ -242,3 +243,32 @@ Its failing case, a copy that never sets the update bit, differed in both of its
 from trace line 72,932, ring_wrap from line 38,767, where the bench also failed). A simulation
 covers only the bench's inputs; it is not a proof.
 
+
+Survivor 11 traced
+------------------
+
+After run 17r the path of mutant 11 was followed with a one-off probe bound into the core (not
+kept in the repository) on the reset test with each case. After RST_N the engine's reset busy
+flag is 1 until the cache's tag sweep ends, so the engine clock runs, and a look-ahead flag that
+survives RST_N makes the reader issue a bin read at once. In the reset test with
+``+dq_gaps=25 +dq_jitter +sck_phase=5``, four of the eight cases put one RST_N into a walk while
+a bin is looked ahead (workload, alias_bignode, records and full_bank); three_arc, the case of the
+bench's own reset run, and basic, long_costs and ring_wrap put none. In the workload case it is
+the reset in the token walk of frame 1, at 1,858.64 us. With the mutant on, three tokens leave
+the reader right after that RST_N; the arc fetch's node request waits out the tag sweep and is
+still pending when the engine clock stops, and in the next frame, before its expansion starts,
+the sweep phase takes their arcs and files successors. The bench's next step puts RST_N into that same frame, six
+cycles before its first expected request, so the frame never completes, and the run passes with
+the mutant on (the mutant run's own bench binary, as for the other cases). The bench has no
+order of resets in which the frame after a cut walk completes, so whether the leaked successors
+would show at the ports was not settled.
+
+``make check-walk`` now stands for this: a watch bound into the token reader, kept from the
+reader's control inputs alone, fails the bench when the token store is read or a token goes to
+the arc fetch outside the walk of a frame (from expand_start to the reader's done, a frame start,
+an engine clear or RST_N). It runs the twelve bench runs, ring_wrap and the reset test on the
+workload case, all with no violation, and requires the last to put at least one RST_N into a walk
+with a bin looked ahead (it puts one). ``make check-walk-bad`` builds a copy of the RTL with the
+look-ahead flag's reset removed, which is mutant 11, and the watch fails the reset run on it at
+1,858,735.0 ns, with no other bench failure. Both run in CI and in ``make signoff``. The
+sign-off's own bar does not count this check, so mutant 11 stays a survivor there.
