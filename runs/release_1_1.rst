@@ -272,3 +272,15 @@ with a bin looked ahead (it puts one). ``make check-walk-bad`` builds a copy of 
 look-ahead flag's reset removed, which is mutant 11, and the watch fails the reset run on it at
 1,858,735.0 ns, with no other bench failure. Both run in CI and in ``make signoff``. The
 sign-off's own bar does not count this check, so mutant 11 stays a survivor there.
+
+``make check-survivors`` now covers mutant 12 as well. Its copy of ``threshold_unit`` changes
+three lines so that the count's next value has bit 3 inverted in the reload, the decrement and
+the hold, as the mutant's inverted multiplexer output does, and a second trace writes every
+register of the unit but the count (the shifts, the index, the sixteen table entries, the divider's
+busy flag, remainder and quotient, and the limit) at each cycle of the unit's clock. Over the
+twelve bench runs and ring_wrap, 13 of 13 runs and 1,306,610 cycles were identical, and no run
+failed; mutants 4 and 31 gave 13 of 13 runs and 5,672,437 cycles as before. Of those runs only
+full_bank starts the divider, since only there does a frame's arc sum pass 2,048. The failing
+case of the new trace is a copy that reloads the count with 24 and changes nothing else: in
+full_bank its trace differs from line 32,753 (limit 65,535 in place of 59,309) and the bench
+fails. The checks were run at the commit that adds them, with the bench built by Verilator 5.046.
