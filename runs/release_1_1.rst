@@ -169,6 +169,32 @@ and the verdict was SIGNOFF FAIL (``signoff_run17r.txt``)::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL bagley (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
+Run 18 is ``make signoff`` from a clean clone of c95cf42, which adds ``make check-walk`` and
+mutant 12 in ``make check-survivors`` (sections *Survivor 11 traced* and below), in the same way
+as run 17 (161 minutes; the hand-off step at its end overlapped the first minutes of run 18r).
+Its final DEF is the same byte for byte as run 17's, and its GDS differs from run 17's only in the
+time stamps of the library and structure header records. The sign-off gave SIGNOFF OPEN with the
+same 29 checks passed and every figure of run 17, the record among them (17 of 17), and the
+mutant item open as before (``signoff_run18.txt``)::
+
+    PASS  power        6 of 6 items passed, 1394 s
+    PASS  ir           2 of 2 items passed, 3024 s
+    OPEN  mutants      1 of 2 items passed, 4079 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  lvs          24 of 24 items passed, 4996 s
+    PASS  drc          3 of 3 items passed, 6211 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN bagley (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The 25 steps of the own checks that follow passed ("25 passed, 0 failed"), ``check-walk``,
+``check-walk-bad`` and the extended ``check-survivors`` and ``check-survivors-bad`` among them,
+with the figures given in *Survivor 11 traced*. Run 18's SRAM clock-pin report is the same as
+``clock_report.txt``, and the excerpts that ``flow/signoff_excerpts.py`` cuts from its reports are
+the same as ``release_1_1_reports.txt`` but for the run named in the first line.
+
+``make ci`` by ``.ci/run`` on a clean clone of c95cf42, with an empty HOME, gave "21 passed, 0
+failed" in 32 minutes.
+
 Release 1.1 is therefore not signed off and has no tag. Every target other than the mutant bar,
 the power goal among them, passed at the release bars.
 
