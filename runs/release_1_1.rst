@@ -195,6 +195,18 @@ the same as ``release_1_1_reports.txt`` but for the run named in the first line.
 ``make ci`` by ``.ci/run`` on a clean clone of c95cf42, with an empty HOME, gave "21 passed, 0
 failed" in 32 minutes.
 
+Run 18r is ``signoff run signoff/bagley.toml --release -j 8`` on the build of run 18 (82
+minutes). As in run 17r, the same 29 checks passed, coverage on the design's own bench alone
+among them (99.4 % of lines, 97.1 % of branches), and the mutant bar failed with the same 25 of 30
+(``signoff_run18r.txt``)::
+
+    FAIL  mutants      1 of 2 items passed, 3387 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  lvs          24 of 24 items passed, 3895 s
+    PASS  drc          3 of 3 items passed, 4877 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL bagley (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
 Release 1.1 is therefore not signed off and has no tag. Every target other than the mutant bar,
 the power goal among them, passed at the release bars.
 
