@@ -57,12 +57,13 @@
     "sync": false
   },
   "bench": {
-    "top": "bagley_tb",
+    "top": "bagley_bench",
     "files": [
       "tb/bagley_memory.v",
       "tb/bagley_score_host.v",
       "tb/bagley_spi_host.v",
-      "tb/bagley_tb.v"
+      "tb/bagley_tb.v",
+      "tests/restart/bagley_bench.v"
     ],
     "inc": [],
     "data": [
@@ -77,7 +78,7 @@
       "+case=alias_bignode +dq_gaps=15 +dq_jitter",
       "+test=records +case=records",
       "+case=long_costs +dq_gaps=50 +gap_seed=7 +dq_jitter +rck_phase=5 +sck_phase=5",
-      "+test=reset_rst +case=three_arc +dq_gaps=25 +dq_jitter +sck_phase=5",
+      "+test=reset_rst +case=workload +dq_gaps=25 +dq_jitter +sck_phase=5",
       "+test=reset_engine +case=basic +dq_gaps=30 +rck_phase=5",
       "+test=reset_score +case=basic +sck_phase=15",
       "+test=spi +case=basic +dq_gaps=10 +rck_phase=7.5",

@@ -305,6 +305,39 @@ standard-cell area. Each run has its record beside this table.
      - 51,653
      - 1.125
      - release_1_1.rst, signoff_run18r.txt
+   * - 19b
+     - working tree after 510d312, restart watch bound into the bench
+     - design, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst (10)
+   * - 19m
+     - working tree after 510d312, restart watch in ``bagley_bench``
+     - design, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst (11)
+   * - 19g
+     - the same sources, on the build of the layout of run 18
+     - gatesim
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -325,6 +358,10 @@ then failed.
 (8) 8.90 mW, with CK_OUT stopped behind the memory port's request gate; ``make check-clock`` failed
 on its CK_OUT item, as it must.
 (9) 25 of 30 and 16 of 20 in all four, with the same five survivors over all modules.
+(10) The design check refused the bind into the bench; bench and coverage passed and mutants
+gave 25 of 30 and 16 of 20 as before.
+(11) Design 14 of 14, bench 18 of 18, coverage 99.4 % and 97.1 %, mutants 25 of 30 and 16 of 20
+with the same five survivors.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and run 18's is the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,

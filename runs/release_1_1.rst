@@ -322,3 +322,58 @@ full_bank starts the divider, since only there does a frame's arc sum pass 2,048
 case of the new trace is a copy that reloads the count with 24 and changes nothing else: in
 full_bank its trace differs from line 32,753 (limit 65,535 in place of 59,309) and the bench
 fails. The checks were run at the commit that adds them, with the bench built by Verilator 5.046.
+
+
+Survivor 11 as the sign-off draws it
+------------------------------------
+
+The sign-off reads "``ahead_valid`` is never reset" as Yosys reads the RTL: the flag becomes a
+flip-flop without reset, whose next value follows the walk logic also while RST_N holds the rest
+of the token reader. The failing case of ``make check-walk``, and the probe of section *Survivor
+11 traced*, removed the reset branch's assignment instead, so the flag kept its value through
+RST_N. That is a stronger fault, and not the mutant: the readings above that ``make check-walk``
+catches mutant 11 were wrong.
+
+A copy of the RTL with the flag as a flip-flop without reset (in the reset branch its next value
+is the walk logic's) was run on the reset test with the workload case
+(``+test=reset_rst +case=workload +dq_gaps=25 +dq_jitter +sck_phase=5``), with the token walk
+watch and a one-off probe of the reader (not kept). The flag was 1 when RST_N cut the token walk
+of frame 1 (1,858,640 ns) and 0 when the reader's reset ended (1,858,725 ns); the watch counted
+no store read and no token outside a walk, and the run passed. The engine clock runs in the
+reset, and its first edge issues the looked-ahead bin's read, since the token queue is empty and
+the list count is held at 0; that read clears the flag, and its data go nowhere, since the read's
+valid flags are held in reset. The sign-off's own bench binary of run 19m with mutant 11 on gave
+the same: the reset run on workload passed, its restart watch (below) checking five releases
+with none wrong. Survivor 11 therefore changes no output, like 4, 31 and 12. This rests on that
+simulation and on reading the RTL, not on a proof.
+
+The restart watch
+-----------------
+
+What the held flag does is a fault worth a test at the pins all the same: after RST_N the reader
+walks on from the cut frame, and the arc fetch asks the memory for a node of that frame. The
+design's bench is now ``bagley_bench`` (``tests/restart/bagley_bench.v``), which holds the bench
+of release 1.0 unchanged as ``u_tb`` and watches the bench's side of the pins: the first memory
+request that completes after each release of RST_N must read the line of the start node, since
+the chip starts again from frame 0. The reset run of the design's list moves from three_arc to the
+workload case, whose RST_N in the token walk of frame 1 falls while a bin is looked ahead
+(three_arc never does, section *Survivor 11 traced*). ``tb/bench.mk`` and the own checks built on
+it keep release 1.0's list.
+
+A first try bound the watch into ``bagley_tb``. The sign-off's design check refused it (run 19b:
+"bench/inside: 1 places where the bench reaches inside the design: ... bind bagley_tb"), so the
+watch sits in a top of its own.
+
+- ``make check-restart``: the reset run on workload passes, with five releases checked and none
+  wrong (two of its eight releases are cut again before any request completes).
+- ``make check-restart-bad``: the copy that keeps the flag through RST_N fails the reset run on the
+  watch alone: "the first request after RST_N reads line 000007 at 2193520.0 ns, the start node's
+  line is 000000".
+
+Run 19m is the sign-off's design, bench, coverage and mutant checks on the working tree with the
+new bench (``--only design,bench,coverage,mutants -j 6``, 19 minutes): design 14 of 14, bench 18
+of 18 (the runs took 74 s in all), coverage 99.4 % of lines and 97.1 % of branches on the design's
+own bench, and mutants 25 of 30 and 16 of 20 with the same five survivors (4, 9, 11, 12 and 31).
+Run 19g is the sign-off's gate-level check alone on the build of the layout of run 18 with the new
+bench: 24 of 24 items passed (488 s). The mutant item stays in ``tb/pending``, its reason brought
+to survivor 11 as above.

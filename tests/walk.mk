@@ -65,8 +65,11 @@ check-walk: $(WALK_DIR)/Vbagley_tb
 	done; \
 	test $$failed -eq 0
 
-# The copy whose look-ahead flag keeps its value through RST_N is the sign-off's mutant 11, which
-# the bench's own runs do not catch; the watch must fail its reset run, and only the watch.
+# The copy whose look-ahead flag keeps its value through RST_N, a fault that the twelve runs of
+# tb/bench.mk do not catch, must fail the reset run on the watch, and only on the watch. It is not
+# the sign-off's mutant 11: that mutant makes the flag a flip-flop without reset, whose next value
+# follows the walk logic while RST_N holds the rest of the reader, and the flag then clears at the
+# first engine clock edge inside the reset.
 check-walk-bad:
 	@mkdir -p $(WALK_BAD_DIR)/next $(WALK_BAD_DIR)/rtl
 	@cp $(BENCH_RTL) $(WALK_BAD_DIR)/next/

@@ -5,9 +5,10 @@
 // engine_clear or RST_N ends it. The window is kept here from those control inputs alone, not
 // from the reader's own state.
 //
-// The locked bench cannot see a token that leaks out of a walk cut by RST_N: the arc fetch holds
-// it until the next frame, whose sweep takes its successors, and the bench's next RST_N cuts that
-// frame too. This watch sees the leak where it starts. It also counts the RST_N assertions that
+// The bench of release 1.0 alone cannot see a token that leaks out of a walk cut by RST_N: the
+// arc fetch holds it until the next frame, whose sweep takes its successors, and the bench's next
+// RST_N cuts that frame too. This watch sees the leak where it starts; the restart watch of the
+// design's bench (tests/restart) sees it at the pins, as the first memory request after RST_N. It also counts the RST_N assertions that
 // fall inside a walk while the reader holds a looked-ahead bin, so that a run which never puts
 // RST_N there cannot pass as a test of it.
 module token_walk_watch (
