@@ -14,6 +14,7 @@ include tests/gates.mk
 include tests/survivors.mk
 include tests/walk.mk
 include tests/restart.mk
+include tests/antenna.mk
 include flow/flow.mk
 include tests/scan.mk
 include tools/reset.mk

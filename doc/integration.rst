@@ -512,7 +512,9 @@ What the sign-off did not judge
        ``sg13g2_IOPadTriOut30mA``, so neither the sign-off's antenna check nor the router's repair
        sees those pins. The flow therefore places an ``sg13g2_antennanp`` diode beside the data
        input of each output pad and beside the enable input of the MISO pad, 13 diodes in all.
-       No check has judged whether they suffice.
+       The sign-off does not judge these pins. ``make check-antenna`` reads them from the GDS with
+       a strict copy of the kit's antenna deck: on the layout of runs 18 and 19 it found no
+       marker, with the 13 diodes and without them (run 19a). It is not part of ``make signoff``.
    * - Extra DRC rules
      - The kit's extra rules were not run. The sign-off leaves them out of a design of over
        10,000 cells, at a release too, unless the configuration asks for them, and it does not.

@@ -922,7 +922,8 @@ The kit's LEF gives the inputs of the output pads (``sg13g2_IOPadOut30mA`` and
 antenna repair nor the sign-off's antenna check sees them. The flow therefore
 places an antenna diode (``sg13g2_antennanp``) at the core edge in front of the
 data input of each output pad and of the enable input of the MISO pad, 13
-diodes in all.
+diodes in all. The GDS is judged for these pins by a strict copy of the kit's
+antenna deck (``make check-antenna``).
 
 Macro rows
 ----------
