@@ -338,6 +338,39 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - release_1_1.rst
+   * - 19
+     - clean clone of df3eff7
+     - ``make signoff``
+     - +1.016
+     - 0
+     - +0.111
+     - 0
+     - 0 markers
+     - 51,653
+     - 1.125
+     - release_1_1.rst, signoff_run19.txt
+   * - 19r
+     - build of run 19
+     - ``--release``
+     - +1.016
+     - 0
+     - +0.111
+     - 0
+     - 0 markers
+     - 51,653
+     - 1.125
+     - release_1_1.rst, signoff_run19r.txt
+   * - 19a
+     - GDS of run 18 (run 19's DEF) and two copies without antenna diodes
+     - strict antenna deck
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0, 0 and 8 markers
+     - n/a
+     - n/a
+     - release_1_1.rst
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -364,10 +397,10 @@ gave 25 of 30 and 16 of 20 as before.
 with the same five survivors.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
-``make signoff``), and run 18's is the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
+``make signoff``), and those of runs 18 and 19 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
 ``signoff_run11r.txt``, ``signoff_run12.txt``, ``signoff_run12r.txt``, ``signoff_run16.txt``,
-``signoff_run17.txt``, ``signoff_run17r.txt``, ``signoff_run18.txt`` and ``signoff_run18r.txt``
-hold the sign-off's summary lines of those runs.
+``signoff_run17.txt``, ``signoff_run17r.txt``, ``signoff_run18.txt``, ``signoff_run18r.txt``,
+``signoff_run19.txt`` and ``signoff_run19r.txt`` hold the sign-off's summary lines of those runs.
 ``release_1_1_reports.txt`` holds excerpts of run 17's power and timing reports, written by
 ``flow/signoff_excerpts.py``. ``signoff.csv`` holds the figures recorded in run 16; later runs are
 held to it. ``signoff_timing.txt`` holds the summary lines of run 5. ``bagley_layout.png`` is the

@@ -377,3 +377,77 @@ own bench, and mutants 25 of 30 and 16 of 20 with the same five survivors (4, 9,
 Run 19g is the sign-off's gate-level check alone on the build of the layout of run 18 with the new
 bench: 24 of 24 items passed (488 s). The mutant item stays in ``tb/pending``, its reason brought
 to survivor 11 as above.
+
+Run 19 is ``make signoff`` from a clean clone of df3eff7, which adds the restart watch and the
+corrected reading above, with build/ empty and only PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE and an
+empty HOME set (137 minutes). Its final DEF is the same byte for byte as runs 17 and 18, its SRAM
+clock-pin report is the same as ``clock_report.txt``, and the excerpts that
+``flow/signoff_excerpts.py`` cuts from its reports are the same as ``release_1_1_reports.txt`` but
+for the run named in the first line. The sign-off gave SIGNOFF OPEN with the same 29 checks passed
+and every figure of runs 17 and 18, the record among them (17 of 17), the bench and gate-level
+runs with the new bench among them, and the mutant item open as before (``signoff_run19.txt``)::
+
+    PASS  bench        18 of 18 items passed, 96 s
+    PASS  gatesim      24 of 24 items passed, 1118 s
+    OPEN  mutants      1 of 2 items passed, 3203 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  lvs          24 of 24 items passed, 3849 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN bagley (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The 27 steps of the own checks that follow passed ("27 passed, 0 failed"), ``check-restart`` and
+``check-restart-bad`` among them. ``make ci`` by ``.ci/run`` on a clean clone of df3eff7, with an
+empty HOME, gave "23 passed, 0 failed" in 27 minutes.
+
+Run 19r is ``signoff run signoff/bagley.toml --release -j 8`` on the build of run 19
+(96 minutes). As in runs 17r and 18r, the same 29 checks passed, coverage on the
+design's own bench alone among them (99.4 % of lines, 97.1 % of branches), and the mutant bar
+failed with the same 25 of 30 (``signoff_run19r.txt``)::
+
+    FAIL  mutants      1 of 2 items passed, 3789 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  lvs          24 of 24 items passed, 4499 s
+    PASS  drc          3 of 3 items passed, 5765 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL bagley (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is therefore still not signed off and has no tag.
+
+Antenna ratios of the output pads' inputs
+-----------------------------------------
+
+The sign-off's antenna check reads the DEF against the LEF, and the pad LEF gives the inputs of
+the output pads no antenna gate area, so it does not judge them (its note: "not checked, for want
+of ANTENNAGATEAREA in the LEF: the inputs of sg13g2_IOPadOut30mA, sg13g2_IOPadTriOut30mA"). The
+GDS holds the pads' own transistors, so a deck that reads the GDS does. The kit's antenna deck
+counts a source or drain that only a higher metal joins as a diode at every layer; ``make
+check-antenna`` runs a copy made at run time in ``build/antenna`` with the three edits that the
+sign-off's help "closing" (section ihp-sg13g2) gives, in which a diode counts only where it is
+larger than 0.16 um2 and every other net is held to the ratio of 200, and with the kit's rule
+folder named, since the copy stands elsewhere.
+
+Run 19a ran that deck (the file that the target makes, compared byte for byte) on three GDS
+files: the final GDS of run 18, whose DEF is the same byte for byte as run 19's, and two copies
+of it written by the script that is now ``tests/antenna/drop_diodes.py`` (its modes ``pads`` and
+``all``). The first run took 93 minutes, and the two copies 122 minutes each side by side, beside
+the sign-off runs 19 and 19r; each took about 4.6 GB.
+
+==============================================  =========  ====================================
+GDS                                             Markers    Where
+==============================================  =========  ====================================
+final, run 18                                   0
+without the 13 diodes in front of the pads      0
+without all 22 antenna diodes                   8          two gates at about (1202, 784) um,
+                                                           beside the router's diode
+                                                           ANTENNA_2, on the cumulative ratio
+                                                           rules of Metal4, Metal5, TopMetal1
+                                                           and TopMetal2 (Ant.b)
+==============================================  =========  ====================================
+
+So the output pads' inputs pass the kit's antenna rules as the strict deck reads them, with their
+diodes and without them, and the copy without every diode shows that the deck does flag an
+unprotected gate. ``make check-antenna`` runs the three side by side and requires no marker on
+the final GDS and at least one on the copy without every diode; the third is reported, not
+judged. It takes about two hours, so ``make signoff`` does not run it. The target itself was
+started on the working build, whose DEF is again run 19's, after the three runs above; it had not
+finished when this record was written, so its own output is not recorded here.
