@@ -44,7 +44,7 @@ gates_run = timeout $(GATES_TIMEOUT) $(1)/Vbagley_tb $(3) +period_ns=10 +verilat
 	echo $$? > $(1)/$(2).status
 
 # the summaries follow the pass line, because they print as the simulation ends
-bench_passed = [ "$$(cat $(1).status)" = 0 ] && grep -qx 'BENCH PASS' $(1).log && ! grep -q 'BENCH FAIL' $(1).log
+bench_passed = { [ "$$(cat $(1).status)" = 0 ] && grep -qx 'BENCH PASS' $(1).log && ! grep -q 'BENCH FAIL' $(1).log; }
 
 # the watched gates add up over the summary lines, each without a violation
 gate_summaries = sed -nE 's/^gate watch [a-z_]+ [][a-z_.0-9]+: gates ([0-9]+), .*, violations 0$$/\1/p' $(1).log \

@@ -30,8 +30,8 @@ restart_build = mkdir -p $(1) && verilator --binary --timing -j $(BENCH_JOBS) --
 restart_run = timeout $(RESTART_TIMEOUT) $(1)/Vbagley_bench $(RESTART_ARGS) +period_ns=10 +verilator+quiet \
 	> $(1)/reset_rst.log 2>&1; echo $$? > $(1)/reset_rst.status
 
-restart_passed = [ "$$(cat $(1)/reset_rst.status)" = 0 ] && [ "$$(grep -v '^- ' $(1)/reset_rst.log | grep -v '^restart watch: releases' | tail -n 1)" = "BENCH PASS" ] \
-	&& ! grep -q 'BENCH FAIL' $(1)/reset_rst.log
+restart_passed = { [ "$$(cat $(1)/reset_rst.status)" = 0 ] && [ "$$(grep -v '^- ' $(1)/reset_rst.log | grep -v '^restart watch: releases' | tail -n 1)" = "BENCH PASS" ] \
+	&& ! grep -q 'BENCH FAIL' $(1)/reset_rst.log; }
 
 # releases checked and wrong first requests, from the watch's summary line
 restart_summary = sed -nE 's/^restart watch: releases checked ([0-9]+), wrong first requests ([0-9]+)$$/\1 \2/p' $(1)/reset_rst.log

@@ -35,7 +35,7 @@ walk_run = rm -f $(foreach run,$(2),$(1)/$(run).log $(1)/$(run).status); \
 	bash -c 'timeout $(WALK_TIMEOUT) "$$0"/Vbagley_tb "$${@:2}" +period_ns=10 +verilator+quiet \
 	    > "$$0/$$1.log" 2>&1; echo $$? > "$$0/$$1.status"' $(1)
 
-walk_passed = [ "$$(cat $(1).status)" = 0 ] && grep -qx 'BENCH PASS' $(1).log && ! grep -q 'BENCH FAIL' $(1).log
+walk_passed = { [ "$$(cat $(1).status)" = 0 ] && grep -qx 'BENCH PASS' $(1).log && ! grep -q 'BENCH FAIL' $(1).log; }
 
 # the summary line of a run: walks, reads, tokens, resets in a walk, with a bin looked ahead, violations
 walk_summary = sed -nE 's/^token walk watch: walks ([0-9]+), store reads ([0-9]+), tokens ([0-9]+), RST_N in a walk ([0-9]+) \(with a bin looked ahead ([0-9]+)\), violations ([0-9]+)$$/\1 \2 \3 \4 \5 \6/p' $(1).log
