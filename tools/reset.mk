@@ -2,7 +2,7 @@
 SIMULATOR ?= poppy
 SIMULATION_THREADS ?= 4
 RESET_BUILD ?= build/reset
-RESET_NETLIST ?= build/flow/final/bagley_chip.v
+RESET_NETLIST ?= $(FINAL)/bagley_chip.v
 RESET_SEED ?= 1
 RESET_RTL ?= $(shell jq -r '.files[]' design.json)
 RESET_BENCH = tests/reset/bagley_reset_tb.v
