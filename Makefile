@@ -1,8 +1,12 @@
 SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/bagley.toml
+SIGNOFF_CONFIG ?= signoff/bagley_eco.toml
 SIGNOFF_CORES ?= 8
+
+# the layout flow ends in release 1.1's database, and the scan output change on it is the final one
+ECO_BUILD ?= $(BUILD)/eco
+FINAL ?= $(ECO_BUILD)/final
 
 .PHONY: all ci signoff signoff-verdict function
 
@@ -17,6 +21,7 @@ include tests/restart.mk
 include tests/restart_long.mk
 include tests/antenna.mk
 include flow/flow.mk
+include flow/eco.mk
 include tests/scan.mk
 include tools/reset.mk
 include tests/layout.mk

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(FLOW_BUILD)/final/bagley_chip.odb
+read_db $::env(FINAL_ODB)
 read_constraints
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $rc_rules

@@ -13,7 +13,7 @@ export FLOW_BUILD FLOW_THREADS FLOW_SDC
 CONSTRAINTS = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final gds clock-report check-clock check-clock-tight handoff check-floorplan check-floorplan-flipped \
+.PHONY: synth floorplan place cts route eco start final gds clock-report check-clock check-clock-tight handoff check-floorplan check-floorplan-flipped \
     check-sources check-sources-moved early FORCE
 .DELETE_ON_ERROR:
 synth: $(FLOW_BUILD)/synth/bagley_chip.v
@@ -98,17 +98,21 @@ $(FLOW_BUILD)/eco/bagley_chip.odb: $(FLOW_BUILD)/eco/inputs.md5
 	ECO_SDC=$(ECO_SDC) $(call layout,flow/eco.tcl,$(@D)/eco.log) || { grep -E '^eco:|^Error|ERROR' $(@D)/eco.log; exit 1; }
 	@grep -E '^eco:' $(@D)/eco.log
 
-# final database, from the change or, with FINAL_STAGE=route, from the router
+# final database of the layout flow, from the change or, with FINAL_STAGE=route, from the router.
+# It is the start of the scan output change, whose database is FINAL.
 FINAL_STAGE ?= eco
-FINAL = $(FLOW_BUILD)/final
-final: $(FINAL)/bagley_chip.odb $(FINAL)/bagley_chip.png
+START = $(FLOW_BUILD)/final
+FINAL ?= $(START)
+start: $(START)/bagley_chip.odb
 
-$(FINAL)/bagley_chip.odb: $(FLOW_BUILD)/$(FINAL_STAGE)/bagley_chip.odb
+$(START)/bagley_chip.odb: $(FLOW_BUILD)/$(FINAL_STAGE)/bagley_chip.odb
 	mkdir -p $(@D)
 	cp $(FLOW_BUILD)/$(FINAL_STAGE)/bagley_chip.def $(FLOW_BUILD)/$(FINAL_STAGE)/bagley_chip.v $(@D)/
 	cp $< $@
 
-$(FINAL)/bagley_chip.def $(FINAL)/bagley_chip.v: $(FINAL)/bagley_chip.odb ;
+$(START)/bagley_chip.def $(START)/bagley_chip.v: $(START)/bagley_chip.odb ;
+
+final: $(FINAL)/bagley_chip.odb $(FINAL)/bagley_chip.png
 
 $(FINAL)/bagley_chip.png: $(FINAL)/bagley_chip.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/bagley_chip.def PICTURE_FILE=$@ \
@@ -138,7 +142,7 @@ CLOCK_REPORT = $(FINAL)/clock_report.txt
 clock-report: $(CLOCK_REPORT)
 
 $(CLOCK_REPORT): $(FINAL)/bagley_chip.odb flow/clock_report.tcl
-	CLOCK_REPORT=$@ CLOCK_SINKS=$(FINAL)/clock_sinks.tsv $(call layout,flow/clock_report.tcl,$(FINAL)/clock_report.log) \
+	FINAL_ODB=$< CLOCK_REPORT=$@ CLOCK_SINKS=$(FINAL)/clock_sinks.tsv $(call layout,flow/clock_report.tcl,$(FINAL)/clock_report.log) \
 	    || { grep -E '^Error' $(FINAL)/clock_report.log; exit 1; }
 
 check-clock: $(FINAL)/bagley_chip.odb
@@ -202,7 +206,7 @@ $(HANDOFF)/bagley_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
 # the slow corner's delays; the slow session also writes the abstract
 $(HANDOFF)/bagley_chip_%.lib: $(FINAL)/bagley_chip.odb $(HANDOFF)/bagley_chip_%.spef flow/views.tcl
 	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF)/bagley_chip_$*.spef HANDOFF=$(HANDOFF) \
+	FINAL_ODB=$(FINAL)/bagley_chip.odb VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF)/bagley_chip_$*.spef HANDOFF=$(HANDOFF) \
 	    $(call layout,flow/views.tcl,$(HANDOFF)/views_$*.log) || { grep -E '^Error' $(HANDOFF)/views_$*.log; exit 1; }
 
 $(HANDOFF)/bagley_chip.lef: $(HANDOFF)/bagley_chip_slow.lib ;
@@ -224,20 +228,21 @@ check-floorplan-flipped: $(FLOW_BUILD)/place/bagley_chip.odb
 	@grep -q 'FAIL  u_score_store/u_bank0 MX, pins not on the south edge' $(FLOW_BUILD)/place/check_flipped.log
 
 # the sign-off configuration feeds VDD and VSS at the points that the grid script printed
+SOURCES_CONFIG ?= signoff/bagley_common.toml
 check-sources: $(FLOW_BUILD)/floorplan/bagley_chip.odb
-	python3 tests/check_sources.py $(FLOW_BUILD)/floorplan/floorplan.log $(SIGNOFF_CONFIG)
+	python3 tests/check_sources.py $(FLOW_BUILD)/floorplan/floorplan.log $(SOURCES_CONFIG)
 
 # the same check must fail once a feed point is moved
 check-sources-moved: $(FLOW_BUILD)/floorplan/bagley_chip.odb
-	sed -E '/^sources.VDD/s/\["TopMetal2", ([0-9.]+), /["TopMetal2", 1\1, /' $(SIGNOFF_CONFIG) > $(FLOW_BUILD)/floorplan/moved.toml
+	sed -E '/^sources.VDD/s/\["TopMetal2", ([0-9.]+), /["TopMetal2", 1\1, /' $(SOURCES_CONFIG) > $(FLOW_BUILD)/floorplan/moved.toml
 	@if python3 tests/check_sources.py $(FLOW_BUILD)/floorplan/floorplan.log $(FLOW_BUILD)/floorplan/moved.toml \
 	    > $(FLOW_BUILD)/floorplan/check_moved.log; then echo "the check passed a moved feed point"; exit 1; fi
 	@grep 'sources FAIL  VDD' $(FLOW_BUILD)/floorplan/check_moved.log
 
 # sign-off's early run on the placed design, which passes only as PARTIAL with no failed check
-SIGNOFF_CONFIG ?= signoff/bagley.toml
+FLOW_SIGNOFF_CONFIG ?= signoff/bagley.toml
 early: $(FLOW_BUILD)/place/bagley_chip.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
+	signoff run $(FLOW_SIGNOFF_CONFIG) --early $< --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
 	    tail -n 1 $(FLOW_BUILD)/early.log
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	    failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]; \

@@ -22,7 +22,7 @@ foreach macro $macro_cells {
     read_liberty $kit_views/sg13g2_sram/lib/${macro}_$memories.lib
 }
 
-read_db $::env(FLOW_BUILD)/final/bagley_chip.odb
+read_db $::env(FINAL_ODB)
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

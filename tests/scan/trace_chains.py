@@ -139,6 +139,16 @@ def through_buffer(instance):
     return None
 
 
+def through_and(netlist, instance, test_mode):
+    # the input that a two-input AND passes while its other input holds 1 in shift, or None
+    if not re.match(r"sg13g2_and2_\d+$", instance.cell):
+        return None
+    for passed, held in (("A", "B"), ("B", "A")):
+        if static_value(netlist, netlist.pin(instance, held), test_mode) == 1:
+            return passed
+    return None
+
+
 def static_value(netlist, net, test_mode):
     parity = 0
     for _ in range(1000):
@@ -222,6 +232,8 @@ def trace(netlist, chain, test_mode, cache):
         if step:
             parity ^= step[1]
             net = netlist.pin(instance, step[0])
+        elif through_and(netlist, instance, test_mode):
+            net = netlist.pin(instance, through_and(netlist, instance, test_mode))
         elif netlist.is_scan_flop(instance) and pin == "Q":
             elements.append((instance, "flop", clock_root(netlist, netlist.pin(instance, "CLK"), test_mode, cache)))
             net = netlist.pin(instance, "SCD")
