@@ -23,6 +23,7 @@ include tests/antenna.mk
 include flow/flow.mk
 include flow/eco.mk
 include tests/scan.mk
+include tests/scan_low.mk
 include tools/reset.mk
 include tests/layout.mk
 
@@ -57,7 +58,7 @@ ci:
 	$(call count_steps,$(CI_STEPS))
 
 # the project's own checks of the finished layout, each beside the case that it must fail
-OWN_CHECKS = check-sources check-sources-moved check-clock check-clock-tight clock-report check-scan check-scan-cut \
+OWN_CHECKS = check-sources check-sources-moved check-clock check-clock-tight clock-report check-scan check-scan-cut check-scan-low check-scan-low-start \
     check-reset check-reset-bad check-gate check-gate-bad check-gates check-gates-bad check-ring check-ring-bad check-survivors check-survivors-bad check-walk check-walk-bad check-restart check-restart-bad check-restart-long check-restart-long-bad check-em check-em-bad check-layout check-layout-bad handoff
 
 # the whole level from a clean checkout to GDS, then the sign-off and the project's own checks
