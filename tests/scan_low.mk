@@ -9,8 +9,8 @@ ifndef SCAN_MODELS
 include tests/scan.mk
 endif
 
-SCAN_LOW_NETLIST ?= $(BUILD)/eco/final/bagley_chip.v
-SCAN_LOW_START_NETLIST ?= $(BUILD)/flow/final/bagley_chip.v
+SCAN_LOW_NETLIST ?= $(FINAL)/bagley_chip.v
+SCAN_LOW_START_NETLIST ?= $(START)/bagley_chip.v
 SCAN_LOW_DIR ?= $(BUILD)/scan_low
 SCAN_LOW_JOBS ?= 4
 SCAN_LOW_TIMEOUT ?= 900
