@@ -111,14 +111,6 @@ reason = "the board's 10 pF (9.5 pF on MISO) exceeds every output pad's Liberty 
 sources.VDD = [["TopMetal2", 2816.0, 3228.0], ["TopMetal2", 884.0, 3228.0], ["TopMetal2", 3228.0, 2032.88], ["TopMetal2", 723.0, 310.0], ["TopMetal2", 2655.0, 310.0], ["TopMetal2", 310.0, 2032.88]]
 sources.VSS = [["TopMetal1", 2652.88, 3228.0], ["TopMetal1", 692.88, 3228.0], ["TopMetal2", 3228.0, 1534.655], ["TopMetal1", 852.88, 310.0], ["TopMetal1", 2812.88, 310.0], ["TopMetal2", 310.0, 1534.655]]
 
-# scan outputs
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["SCAN_OUT"]
-modes = ["func"]
-reason = "a chain ends on a register of its last clock domain, and the tester reads SCAN_OUT only in shift, where every register is on clk"
-
 # resets
 [[crossing]]
 scheme = "other"
