@@ -325,3 +325,57 @@ their own.
      - ring_wrap reaches the all-live state (76 successors dropped and
        counted), and the bench compares WLR_DROPPED and the record-dropped
        interrupt with the model every frame. It passes.
+
+
+Release 1.2
+===========
+
+The plan of release 1.2 holds the scan outputs at 0 in functional mode by a change on release
+1.1's routed database. Its review, against the requirements and the sign-off's notes on frozen
+databases, equivalence and changes, found three faults (E1 to E3), each checked against the plan,
+the pad order and those notes before the plan was changed. It also found the shift budget stated
+backwards (the outputs are strobed 10 ns before the next edge, so the path has 40 ns of the 50 ns
+period), which the plan now states the right way round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, outcome
+   * - E1
+     - The AND's second input joins TEST_MODE's net, which runs from the north pads to the test
+       clock muxes in the southwest and east. Nine nets change, not four, and the long new load
+       on TEST_MODE is never repaired.
+     - medium
+     - One buffer (``sg13g2_buf_8``) beside the TEST_MODE pad feeds the four AND inputs, so
+       TEST_MODE's own net gains one pin near its pad. The nets-rerouted goal counts the nine
+       changed nets and the buffer's.
+     - The change's frozen figures give 5 cells added and 10 nets rerouted, and the sign-off's
+       electrical check passes 19 of 19, TEST_MODE's nets among them (run 21t).
+   * - E2
+     - An incremental route moves neighbours and clock trunks, and the TEST_MODE pad is two
+       places from CLK_IN, where the trunk starts. The frozen clock-tree check compares cells,
+       places and sinks only, so a moved trunk passes it and shifts insertion at the SRAM pins,
+       where fast-corner hold rests on the early schedule.
+     - medium
+     - The ten nets are routed in a scratch session in which every other net is special wiring,
+       and their wiring is spliced in. The frozen check keeps every layer with only the ten nets
+       excepted. Insertion and spread at every SRAM clock pin and flop are compared with release
+       1.1.
+     - Frozen passes 20 of 20 with every routing and grid layer kept (run 21t). The clock report
+       moves by at most 9 ps (the two score banks) and ``make check-clock`` gives 0.451 ns of
+       spread at the slow corner against 0.443 ns (run record *Release 1.2*).
+   * - E3
+     - The routed start has filler in every empty site. Taking it out for the new cells removes
+       start cells, which the frozen placement check reports, while the planned exceptions named
+       only the new cells, which placement never flags.
+     - low
+     - The displaced filler is listed with its reason wherever the check prints it, and the new
+       cells need no exception in placement.
+     - The frozen placement item passes with 0 changes: the sign-off does not count filler
+       removed from under the new cells, so no exception was needed (run 21t).
+

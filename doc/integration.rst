@@ -321,8 +321,9 @@ and sclk trees from clk, and SCAN_EN opens every clock gate. The chains shift at
 
 CMD and CK_OUT toggle during shift, because the CMD flops are in the chains and CK_OUT follows
 clk, so the external memory must not respond to them while the chains shift. In functional use
-TEST_MODE and SCAN_EN are held low, SCAN_IN is ignored and SCAN_OUT has no function. The hand-off
-holds no separate file of the chain order, which is traced from the routed netlist.
+TEST_MODE and SCAN_EN are held low, SCAN_IN is ignored and SCAN_OUT is 0, because each chain
+reaches its pad through an AND with TEST_MODE. The hand-off holds no separate file of the chain
+order, which is traced from the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +534,8 @@ What the sign-off did not judge
        judged, and their load is held only to the range of their delay tables.
    * - Scan
      - Equivalence and the RTL checks compare with SCAN_EN low, and the SCAN_OUT outputs are not
-       compared. The crossing check does not search mode shift. A capture cycle (TEST_MODE high,
+       compared, so ``make check-scan-low`` holds them at 0 through the workload run on the routed
+       netlist. The crossing check does not search mode shift. A capture cycle (TEST_MODE high,
        SCAN_EN low) belongs to neither mode and is not timed. The project's scan shift simulation
        covers the shift through all four chains of the routed netlist.
    * - RST_N

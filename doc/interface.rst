@@ -70,7 +70,7 @@ North side, from the keep-out at the northeast corner westward, with 2 VDD,
    * - SCAN_OUT[3:0]
      - out
      - Out30mA
-     - Scan chain outputs.
+     - Scan chain outputs, 0 while TEST_MODE is low.
 
 East side, from north to south, with 1 VDD, 1 VSS, 2 IOVDD and 2 IOVSS:
 
@@ -166,8 +166,9 @@ South side, from west to east, with 2 VDD, 2 VSS, 1 IOVDD and 1 IOVSS:
      - Return data, low bits.
 
 In functional use TEST_MODE and SCAN_EN are held low and SCAN_IN is ignored.
-SCAN_OUT follows the last flop of each chain and has no function outside
-test.
+SCAN_OUT is 0 whenever TEST_MODE is low, from power-up on, and follows the last
+element of each chain while TEST_MODE is high. In release 1.1 SCAN_OUT followed
+the chains in functional use too.
 
 
 Port timing

@@ -830,8 +830,14 @@ Scan and test
 The chip has two modes, functional (TEST_MODE and SCAN_EN low) and scan shift
 (both high). Every flop is a scan flop, stitched after placement into four
 chains from SCAN_IN[i] to SCAN_OUT[i]. The SCAN_OUT outputs are tied low in the
-RTL and driven by the chains after stitching. The chains shift at 20 MHz (50 ns)
-on CLK_IN and are balanced in length.
+RTL. After stitching, each chain's last element reaches its SCAN_OUT pad through
+a two-input AND (``sg13g2_and2_2``) whose other input is TEST_MODE, so SCAN_OUT
+is 0 in functional mode, as in the RTL. TEST_MODE gates the outputs rather than
+SCAN_EN because it stays high through shift and capture, so the captured bit
+shows at SCAN_OUT before the first shift edge. One buffer (``sg13g2_buf_8``)
+beside the TEST_MODE pad feeds the four AND inputs, so TEST_MODE's own net,
+which runs to the test clock muxes, gains only one pin near its pad. The chains
+shift at 20 MHz (50 ns) on CLK_IN and are balanced in length.
 
 In TEST_MODE the rck, sck and sclk trees are driven by clk through
 ``bagley_test_clock_mux`` (the kit's ``sg13g2_mux2_2``), which takes clk from a
@@ -847,6 +853,28 @@ reset logic behind the synchronizer. During shift RST_N must be high and CS_N lo
 which keeps the asynchronous clears inactive.
 
 The macros are not in the chains. Their read data flops are.
+
+Scan output change
+------------------
+
+In release 1.1 each SCAN_OUT pad followed the last flop of its chain in
+functional mode, and the four pads took 1.39 mW of the 25.71 mW workload power.
+Release 1.2 adds the ANDs and the buffer as a change on release 1.1's routed
+database, which make rebuilds from release 1.1's scripts, so the scan stage of
+the layout flow is unchanged. The change takes out the filler in the top rows
+where the five cells go, places them with every other cell in its place, and
+reconnects ten nets: TEST_MODE's pad net, the buffer's net, the four chain ends
+and the four pad inputs, each pad's diode staying on its pad input. The ten nets
+are routed in a scratch session in which every other net is special wiring, with
+four times the minimum spacing on Metal3 to Metal5 to keep them off the clock
+wires, and their wiring is spliced into the change's DEF, so that no other wire
+moves. The sign-off's frozen check holds ports, clock tree, placement, pins, pin
+order, outline and every routing and grid layer, with the ten nets as its only
+exceptions. A later full build would put the ANDs into the scan stage.
+
+In shift the AND adds about 0.4 ns to the path from the chain end to the pad,
+which has 40 ns of the 50 ns period since the tester strobes the outputs 10 ns
+before the next edge. In functional mode the scan outputs have no timing path.
 
 
 Floorplan
