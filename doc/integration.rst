@@ -487,12 +487,14 @@ project's own checks on that layout (run record *Release 1.1*).
 Power by supply
 ---------------
 
-The sign-off reports power by cell, not by supply. Of the 25.71 mW of the workload run (run 16),
-the core cells and SRAMs draw 8.24 mW from VDD. The pad cells draw 17.47 mW, most of it from IOVDD
-in the output drivers that charge the board loads. CK_OUT alone takes 15.82 mW, since it drives
-10 pF at 3.3 V and 100 MHz whether or not the memory port is busy. The scan output pads take
-1.39 mW in func, because each follows the last flop of its chain. The core's share fell from
-22.51 mW in release 1.0 to 8.24 mW, and the clock gating of the specification is the reason.
+The sign-off reports power by cell, not by supply. Of the 24.32 mW of the workload run in release
+1.2 (run 21p), the core cells and SRAMs draw 8.23 mW from VDD. The pad cells draw 16.08 mW, most of
+it from IOVDD in the output drivers that charge the board loads. CK_OUT alone takes 15.82 mW, since
+it drives 10 pF at 3.3 V and 100 MHz whether or not the memory port is busy. In release 1.1 (run 16,
+and the same in run 20) the total was 25.71 mW, of which the scan output pads took 1.39 mW in func
+because each followed the last flop of its chain. The AND with TEST_MODE now holds them at 0, and
+the five new cells draw about 1.6 uW. The core's share fell from 22.51 mW in release 1.0 to 8.24 mW
+in release 1.1, and the clock gating of the specification is the reason.
 
 
 What the sign-off did not judge
