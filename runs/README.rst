@@ -371,6 +371,39 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - release_1_1.rst
+   * - 20
+     - clean clone of a4f3dc9 (tag v1.1)
+     - ``make signoff``
+     - +1.016
+     - 0
+     - +0.111
+     - 0
+     - 0 markers
+     - 51,653
+     - 1.125
+     - release_1_1.rst, signoff_run20.txt
+   * - 20r
+     - build of run 20
+     - ``--release``
+     - +1.016
+     - 0
+     - +0.111
+     - 0
+     - 0 markers
+     - 51,653
+     - 1.125
+     - release_1_1.rst (12)
+   * - 20a
+     - final GDS of run 20, in a checkout of a4f3dc9
+     - ``make check-antenna``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0, 8 and 0 markers
+     - n/a
+     - n/a
+     - release_1_1.rst
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -395,12 +428,14 @@ on its CK_OUT item, as it must.
 gave 25 of 30 and 16 of 20 as before.
 (11) Design 14 of 14, bench 18 of 18, coverage 99.4 % and 97.1 %, mutants 25 of 30 and 16 of 20
 with the same five survivors.
+(12) Every check passed but the mutant bar (1 of 2 items); the log was lost with the machine that
+held it before its summary lines were copied, so there is no file of them.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
-``make signoff``), and those of runs 18 and 19 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
+``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
 ``signoff_run11r.txt``, ``signoff_run12.txt``, ``signoff_run12r.txt``, ``signoff_run16.txt``,
 ``signoff_run17.txt``, ``signoff_run17r.txt``, ``signoff_run18.txt``, ``signoff_run18r.txt``,
-``signoff_run19.txt`` and ``signoff_run19r.txt`` hold the sign-off's summary lines of those runs.
+``signoff_run19.txt``, ``signoff_run19r.txt`` and ``signoff_run20.txt`` hold the sign-off's summary lines of those runs.
 ``release_1_1_reports.txt`` holds excerpts of run 17's power and timing reports, written by
 ``flow/signoff_excerpts.py``. ``signoff.csv`` holds the figures recorded in run 16; later runs are
 held to it. ``signoff_timing.txt`` holds the summary lines of run 5. ``bagley_layout.png`` is the

@@ -79,7 +79,7 @@ workload power, typical corner               39.14 mW                  25.71 mW
 registers on the free clock                  2,845 (11.93 mW)          373 (1.48 mW)
 cells, the sign-off's count                  51,547                    51,653
 standard-cell area                           1.119 mm2                 1.125 mm2
-utilization of the core less the keep-out   52.03 %                   52.11 %
+utilization of the core less the keep-out    52.03 %                   52.11 %
 setup slack, slow corner                     +1.017 ns func,           +1.016 ns func,
                                              +4.769 ns shift           +4.815 ns shift
 hold slack                                   +0.106 ns                 +0.111 ns
@@ -219,8 +219,8 @@ four that the bar allows (numbers as in run 16):
 ========  ============================================  =============================================
 Mutant    Fault                                         Why no run catches it
 ========  ============================================  =============================================
-4         ``update_valid`` stuck at 1 in the next map's  A group's gate opens only on an update of one
-          update bit                                    of its slots, a clear or the reset, so the
+4         ``update_valid`` stuck at 1 in the next       A group's gate opens only on an update of one
+          map's update bit                              of its slots, a clear or the reset, so the
                                                         extra bit is written only when it is written
                                                         anyway
 9         the engine gate's test enable inverted        the engine clock never stops, which costs only
@@ -411,7 +411,8 @@ failed with the same 25 of 30 (``signoff_run19r.txt``)::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL bagley (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
-Release 1.1 is therefore still not signed off and has no tag.
+Release 1.1 is therefore not signed off. It was released as it stands, with the tag ``v1.1``
+(section *The tagged release*).
 
 Antenna ratios of the output pads' inputs
 -----------------------------------------
@@ -449,5 +450,121 @@ diodes and without them, and the copy without every diode shows that the deck do
 unprotected gate. ``make check-antenna`` runs the three side by side and requires no marker on
 the final GDS and at least one on the copy without every diode; the third is reported, not
 judged. It takes about two hours, so ``make signoff`` does not run it. The target itself was
-started on the working build, whose DEF is again run 19's, after the three runs above; it had not
-finished when this record was written, so its own output is not recorded here.
+started on the working build, whose DEF is again run 19's, after the three runs above, and did
+not finish before that session ended. Its own output on the tagged release is run 20a (section
+*The tagged release*).
+
+
+The tagged release
+------------------
+
+Release 1.1 is released without sign-off, since the mutant bar is a fault of the sign-off and
+everything else passes. The tag ``v1.1`` stands on commit a4f3dc9, which differs from df3eff7
+(run 19) in ``make check-antenna``, the README and the records.
+
+Run 20 is ``make signoff`` from a clean clone of a4f3dc9, build/ empty, with only PATH,
+PDK_ROOT, FLOW_HOME and PYTHON_EXE set. It took about 165 minutes, beside runs 20a, 21t and
+21p on the same machine. Its final DEF is the same byte for byte as that of run 19, its SRAM
+clock-pin report is ``clock_report.txt``, and the excerpts that ``flow/signoff_excerpts.py`` cuts
+from its reports are ``release_1_1_reports.txt`` but for the first line. The sign-off gave SIGNOFF
+OPEN with every figure of runs 17 to 19 and the record 17 of 17 (``signoff_run20.txt``)::
+
+    PASS  bench        18 of 18 items passed, 123 s
+    PASS  power        6 of 6 items passed, 957 s
+    PASS  gatesim      24 of 24 items passed, 1422 s
+    OPEN  mutants      1 of 2 items passed, 3882 s
+    PASS  lvs          24 of 24 items passed, 4619 s
+    PASS  drc          3 of 3 items passed, 6241 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN bagley (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The 27 steps of the own checks that follow passed ("27 passed, 0 failed").
+
+Run 20r is ``signoff run signoff/bagley.toml --release -j 8 --out build/signoff/release`` on the
+build of run 20, 102 minutes, beside the end of run 20 and runs 21t and 21p. Its log was read
+while it ran and at its end, and every check passed but the mutant bar, as in run 19r::
+
+    FAIL  mutants      1 of 2 items passed, 4045 s
+    PASS  lvs          24 of 24 items passed, 4788 s
+    PASS  drc          3 of 3 items passed, 6074 s
+    PASS  record       17 of 17 items passed
+
+The machine that held the build and the log was replaced before the summary lines were copied
+into the records, so there is no ``signoff_run20r.txt`` beside this file, and its verdict line is
+not quoted here: with the mutants item failed and the rest passed it is SIGNOFF FAIL on that item
+alone, as in run 19r.
+
+Run 20a is ``make check-antenna`` in a checkout of a4f3dc9, on the final DEF and GDS of run 20
+(``FINAL`` set to that folder, so that make did not rebuild them), 129 minutes. Its own lines::
+
+    final: antenna markers 0
+    no_diodes: antenna: Ant.b_Metal4 2 markers
+    no_diodes: antenna: Ant.b_Metal5 2 markers
+    no_diodes: antenna: Ant.b_TopMetal1 2 markers
+    no_diodes: antenna: Ant.b_TopMetal2 2 markers
+    no_diodes: antenna markers 8
+    no_pad_diodes: antenna markers 0
+    check-antenna: without the pad diodes alone, 0 markers (reported, not judged)
+    check-antenna: final GDS clean, the copy without the antenna diodes 8 markers, as it must
+
+These are the figures of run 19a, now from the target itself on the release layout.
+
+
+The reset test on full_bank and ring_wrap
+-----------------------------------------
+
+The section *Mutants* says that the reset test reaches the bench's watchdog on full_bank and
+ring_wrap with or without mutant 11. The runs show that both are only longer than the watchdog's
+default limit of 1,500,000 cycles, and that the chip restarts after every reset. The design's
+bench was built as ``make check-restart`` builds it and run with ``+test=reset_rst +case=CASE
++dq_gaps=25 +dq_jitter +sck_phase=5 +period_ns=10``::
+
+    BENCH FAIL watchdog: 1500000 cycles reached in reset_rst/full_bank frame 2
+    restart watch: releases checked 5, wrong first requests 0
+
+    BENCH FAIL watchdog: 1500000 cycles reached in reset_rst/ring_wrap frame 0
+    restart watch: releases checked 5, wrong first requests 0
+
+The reset test puts seven RST_N pulses into the traffic. Three cut the first memory request of
+frame 0, one falls in the token walk of frame 1, two fall 6 and 7 cycles before the first request
+of frame 0 and one 4 cycles before its IRQ. Frame 0 starts again after each, so it runs to its end
+twice and into its drain once. full_bank takes 796,306 cycles in the bench's own list and
+1,057,839 with the reset test's other plusargs, and the resets add about 351,000 cycles before
+the bank swap and 95,000 after it, where frame 2, discarded at the swap, is sent again. It had
+raised the IRQ of its last frame at cycle 1,498,041 when the watchdog stopped it. ring_wrap takes
+946,827 cycles with those plusargs, and the host reads frame 0's 1,024 records over SPI after
+each of its two full runs of frame 0 (763,000 and 811,000 cycles), so it needs 2,057,579. With
+``+limit_cycles=4000000`` both pass::
+
+    reset_rst/full_bank: 3 frames, 86 records, 14700 memory requests, 64767 DQ gaps, 1504118 cycles
+    BENCH PASS
+    restart watch: releases checked 5, wrong first requests 0
+
+    reset_rst/ring_wrap: 4 frames, 1042 records, 2104 memory requests, 9488 DQ gaps, 2057579 cycles
+    BENCH PASS
+    restart watch: releases checked 5, wrong first requests 0
+
+No functional fault is behind the watchdog, so release 1.2 carries no fix for it. ``make
+check-restart-long`` runs both with that limit on the bench binary of ``make check-restart``
+(about 30 s each, side by side) and requires BENCH PASS, no BENCH FAIL and five releases checked
+with none wrong. The copy of ``check-restart-bad`` fails full_bank on the watch, but ring_wrap
+passes on it, because its walk is cut with no bin looked ahead. ``make check-restart-long-bad``
+therefore builds a copy whose arc fetch keeps its count of waiting tokens through RST_N, and the
+watch fails both runs on it, and only the watch ("the first request after RST_N reads line
+000000 ..., the start node's line is 0002ee", and 000004 for ring_wrap). Both targets run in
+``make ci`` and ``make signoff`` after the tag. The probe that gave the timeline above printed the
+bench's steps with their cycles and was not kept.
+
+
+Pass tests of three own checks
+------------------------------
+
+Running the watchdog case through the new check showed that ``check-restart``, ``check-walk`` and
+``check-ring-bad`` tested a run's pass as ``! A && B && C``, which negates the exit status alone.
+The bench leaves its exit status at 0 when it stops on BENCH FAIL, so a reset run stopped by the
+watchdog at 560,000 cycles passed ``check-restart`` and ``check-walk``, and ``check-ring-bad``
+took a ring run stopped by the watchdog for a probe failure. Commit 9ae40f3, after the tag, groups
+the tests, and those runs now fail. In the tagged release the fault stands. The logs of run 20 show
+that its runs of these checks did pass: every walk run and the reset run end on BENCH PASS with
+no BENCH FAIL, and the restart watch gives five releases checked, none wrong.
+
