@@ -404,6 +404,50 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - release_1_1.rst
+   * - 21t
+     - working build of 1c99afa, the change of release 1.2
+     - sign-off timing group and frozen (``bagley_eco.toml``)
+     - +1.016
+     - 0
+     - +0.111
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - 21p, 21c
+     - the same build
+     - the other groups but bench, drc and lvs; crossings again after 2a2af28
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 65,475 placed
+     - n/a
+     - release_1_2.rst (13)
+   * - 21s
+     - the same build, the sign-off's slow SPEF
+     - own STA of the shift path to SCAN_OUT
+     - +29.602 (shift)
+     - 0
+     - +7.627
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - 22
+     - working build of de1e175, the change of release 1.2
+     - whole sign-off, ``--record`` (``bagley_eco.toml``)
+     - +1.016
+     - 0
+     - +0.111
+     - 0
+     - 0 markers
+     - 51,653
+     - 1.125
+     - release_1_2.rst, signoff_run22.txt
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -430,6 +474,9 @@ gave 25 of 30 and 16 of 20 as before.
 with the same five survivors.
 (12) Every check passed but the mutant bar (1 of 2 items); the log was lost with the machine that
 held it before its summary lines were copied, so there is no file of them.
+(13) All passed but crossings (the SCAN_OUT entry of release 1.1 matched nothing; 11 of 11 in run
+21c once it moved) and goals (ERROR: the bench and frozen figures are not measured with
+``--only``); power 24.315 mW, IR drop 0.961 %.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
@@ -438,6 +485,7 @@ held it before its summary lines were copied, so there is no file of them.
 ``signoff_run19.txt``, ``signoff_run19r.txt`` and ``signoff_run20.txt`` hold the sign-off's summary lines of those runs.
 ``release_1_1_reports.txt`` holds excerpts of run 17's power and timing reports, written by
 ``flow/signoff_excerpts.py``. ``signoff.csv`` holds the figures recorded in run 16; later runs are
-held to it. ``signoff_timing.txt`` holds the summary lines of run 5. ``bagley_layout.png`` is the
-final layout of run 17 (``make runs/bagley_layout.png``; the DEF of run 17 is the same byte for
-byte as that of the working build it was drawn from, and as run 18's).
+held to it, and the rows of ``bagley-eco``, the configuration of release 1.2's change, in run 22.
+``signoff_timing.txt`` holds the summary lines of run 5. ``bagley_layout.png`` is the
+final layout of the change of release 1.2 on the working build of run 22 (``make
+runs/bagley_layout.png``); at this size it looks the same as release 1.1's.
