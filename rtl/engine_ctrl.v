@@ -12,7 +12,7 @@ module engine_ctrl (
 
     input  wire [1:0]  bank_full,
     input  wire        held_valid,
-    output reg         take_bank,
+    output wire        take_bank,
     output reg         release_bank,
 
     output reg         cache_sweep_start,
@@ -52,6 +52,10 @@ module engine_ctrl (
     wire [15:0] base = (frame_zero | current_empty) ? 16'd0 : current_best_cost;
     wire        start_frame = (state == STATE_IDLE) & run & (bank_full != 2'b00) & ~held_valid & ~engine_reset_busy & ~engine_reset_request;
 
+    // the bank is taken in the cycle of the decision, so a score reset in that cycle meets the
+    // take and not an empty bank one cycle later
+    assign take_bank = start_frame;
+
     assign frame_active = (state != STATE_IDLE);
     assign frame_number = frame_count;
 
@@ -60,37 +64,30 @@ module engine_ctrl (
         if (!rst_n) begin
             state <= STATE_IDLE;
             sweep_guard <= 2'd0;
-            take_bank <= 1'b0;
             frame_start <= 1'b0;
             expand_start <= 1'b0;
             frame_swap <= 1'b0;
             frame_done <= 1'b0;
         end else if (engine_reset_request) begin
             state <= STATE_IDLE;
-            take_bank <= 1'b0;
             frame_start <= 1'b0;
             expand_start <= 1'b0;
             frame_swap <= 1'b0;
             frame_done <= 1'b0;
         end else begin
-            take_bank <= 1'b0;
             frame_start <= 1'b0;
             expand_start <= 1'b0;
             frame_swap <= 1'b0;
             frame_done <= 1'b0;
             case (state)
                 STATE_IDLE: begin
-                    if (start_frame) begin
-                        take_bank <= 1'b1;
+                    if (start_frame)
                         state <= STATE_TAKE;
-                    end
                 end
                 STATE_TAKE: begin
-                    if (held_valid & ~take_bank) begin
-                        frame_start <= 1'b1;
-                        sweep_guard <= 2'd2;
-                        state <= STATE_SWEEP;
-                    end
+                    frame_start <= 1'b1;
+                    sweep_guard <= 2'd2;
+                    state <= STATE_SWEEP;
                 end
                 STATE_SWEEP: begin
                     // sweep_done may show the last frame for two cycles after frame_start
@@ -135,7 +132,7 @@ module engine_ctrl (
             cost_base <= 32'd0;
         else if (engine_reset_request)
             cost_base <= 32'd0;
-        else if ((state == STATE_TAKE) & held_valid & ~take_bank)
+        else if (state == STATE_TAKE)
             cost_base <= cost_base + {16'd0, base};
     end
 

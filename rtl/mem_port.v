@@ -129,10 +129,12 @@ module mem_port (
                 beats_owed <= beats_owed - 5'd1;
                 beat_number <= beat_number + 4'd1;
             end
-            if (mem_port_abort & ~mem_port_idle) begin
-                discard <= 1'b1;
-            end else if (beat_owed & (beats_owed == 5'd1)) begin
+            // the last owed beat ends the discard even in the cycle of an abort, since no
+            // beat of the aborted line is left to drop
+            if (beat_owed & (beats_owed == 5'd1)) begin
                 discard <= 1'b0;
+            end else if (mem_port_abort & ~mem_port_idle) begin
+                discard <= 1'b1;
             end
         end
     end

@@ -9,7 +9,7 @@ module score_writer (
 
     input  wire        score_reset_request,
     input  wire        sck_rst_n,
-    output wire        score_domain_reset,
+    output reg         score_domain_reset,
     output wire        score_reset_busy,
 
     input  wire        take_bank,
@@ -79,10 +79,19 @@ module score_writer (
                         settle_count <= settle_count - 3'd1;
             endcase
 
+    // the sck side's reset comes from a flop, high exactly while the sequence is in ASSERT,
+    // because it clears that side asynchronously and a decode of the state could pulse
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            score_domain_reset <= 1'b0;
+        else if (reset_state == RESET_IDLE)
+            score_domain_reset <= score_reset_request;
+        else if (reset_state == RESET_ASSERT)
+            score_domain_reset <= sck_running;
+
     // a start beat taken on the first SCK edge after the release reaches the bank
     // states within the settle cycles, so STATUS shows the reset ended only once
     // such a frame has its bank
-    assign score_domain_reset = (reset_state == RESET_ASSERT);
     assign score_reset_busy = (reset_state != RESET_IDLE);
 
     wire score_clear = score_reset_request & (reset_state == RESET_IDLE);
@@ -143,7 +152,7 @@ module score_writer (
     wire       frame_word = pop & ~entry_start & filling_valid;
     wire       frame_complete = frame_word & (fill_address == 10'd1023);
     wire       other_full = filling_bank ? bank_full[0] : bank_full[1];
-    wire       take_valid = take_bank & (bank_full != 2'b00);
+    wire       take_valid = take_bank;
 
     assign bank_state = {bank1_state, bank0_state};
     assign bank_full = {bank1_state == FULL, bank0_state == FULL};

@@ -126,8 +126,8 @@ reason = "asserted asynchronously and released through two-flop synchronizers in
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_score_writer.reset_state"]
-reason = "SCORE_RESET asserts the sck reset, which is released through the sck reset synchronizer"
+from = ["u_core.u_score_writer.score_domain_reset"]
+reason = "SCORE_RESET asserts the sck reset from a flop, and the reset is released through the sck reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
