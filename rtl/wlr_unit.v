@@ -70,6 +70,15 @@ module wlr_unit (
     wire        pop_now;
     wire [15:0] head_group;
     wire [4:0]  head_first;
+    wire        head_moves;
+    wire [63:0] group_any;
+    wire [63:0] group_after;
+    wire [6:0]  after_first;
+    wire [6:0]  any_first;
+    reg  [5:0]  ring_group;
+    reg         ring_ready;
+    reg  [15:0] ring_bits;
+    wire [4:0]  ring_first;
 
     reg         update_valid;
     reg  [9:0]  update_slot;
@@ -77,6 +86,9 @@ module wlr_unit (
     reg  [63:0] store_data;
 
     wire        head_pending;
+    wire        store_head;
+    wire        fetch_want;
+    reg         slot_hold;
     reg         fetch_issue;
     reg         fetch_wait;
     reg         fetch_void;
@@ -94,6 +106,29 @@ module wlr_unit (
                 if (bits[n]) begin
                     lowest_set = {1'b1, n[3:0]};
                 end
+            end
+        end
+    endfunction
+
+    function [6:0] lowest_group;
+        input [63:0] bits;
+        reg [4:0] part0;
+        reg [4:0] part1;
+        reg [4:0] part2;
+        reg [4:0] part3;
+        begin
+            part0 = lowest_set(bits[15:0]);
+            part1 = lowest_set(bits[31:16]);
+            part2 = lowest_set(bits[47:32]);
+            part3 = lowest_set(bits[63:48]);
+            if (part0[4]) begin
+                lowest_group = {1'b1, 2'd0, part0[3:0]};
+            end else if (part1[4]) begin
+                lowest_group = {1'b1, 2'd1, part1[3:0]};
+            end else if (part2[4]) begin
+                lowest_group = {1'b1, 2'd2, part2[3:0]};
+            end else begin
+                lowest_group = {part3[4], 2'd3, part3[3:0]};
             end
         end
     endfunction
@@ -223,7 +258,7 @@ module wlr_unit (
     assign queue_pop = record_write;
     assign scan_stop = all_live | (scan_found & (queue_count != 2'd0) & (scan_position == queue_slot0));
     assign scan_take = !scan_stop & scan_found & !scan_blocked & ((queue_count != 2'd2) | queue_pop);
-    assign slot_ready = queue_count != 2'd0;
+    assign slot_ready = (queue_count != 2'd0) & !slot_hold;
     assign slot = queue_slot0;
 
     always @(posedge clk or negedge rst_n) begin
@@ -329,11 +364,41 @@ module wlr_unit (
     endgenerate
 
     // host readout of the oldest pending record
+    // after a pop the head moves within its group in one cycle, and to another group in two
+    // through the ring search. While its own record is still being stored it stays put.
     assign pop_now = wlr_pop & (wlr_count != 11'd0);
     assign head_group = pending[{wlr_head[9:4], 4'd0} +: 16] & (16'hffff << wlr_head[3:0]);
     assign head_first = lowest_set(head_group);
     assign head_pending = head_group[wlr_head[3:0]];
-    assign fetch_start = !store_valid & head_pending & !record_valid & !fetch_issue & !fetch_wait & !pop_now & !engine_clear;
+    assign store_head = store_valid & (update_slot == wlr_head);
+    assign head_moves = (wlr_count != 11'd0) & !head_pending & !store_head;
+
+    // ring search, first pending group after the head group or else from slot 0
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : ring_groups
+            assign group_any[g] = |pending[16 * g +: 16];
+            assign group_after[g] = group_any[g] & (wlr_head[9:4] < g);
+        end
+    endgenerate
+
+    assign after_first = lowest_group(group_after);
+    assign any_first = lowest_group(group_any);
+
+    always @(*) begin : ring_read
+        integer w;
+        ring_bits = 16'd0;
+        for (w = 0; w < 64; w = w + 1) begin
+            ring_bits = ring_bits | (pending[16 * w +: 16] & {16{ring_group == w[5:0]}});
+        end
+    end
+
+    assign ring_first = lowest_set(ring_bits);
+
+    // record fetch
+    // the record macro has one port and stores take it first. A fetch that meets a store
+    // therefore withholds the free slot for a cycle, so that the cycle after it has no store.
+    assign fetch_want = head_pending & !record_valid & !fetch_issue & !fetch_wait & !pop_now & !engine_clear;
+    assign fetch_start = fetch_want & !store_valid;
 
     bagley_sram_1024x64 #(
         .GATED_READ (1)
@@ -352,6 +417,9 @@ module wlr_unit (
         if (!rst_n) begin
             wlr_count <= 11'd0;
             wlr_head <= 10'd0;
+            ring_group <= 6'd0;
+            ring_ready <= 1'b0;
+            slot_hold <= 1'b0;
             fetch_issue <= 1'b0;
             fetch_wait <= 1'b0;
             fetch_void <= 1'b0;
@@ -359,19 +427,28 @@ module wlr_unit (
         end else if (engine_clear) begin
             wlr_count <= 11'd0;
             wlr_head <= 10'd0;
+            ring_group <= 6'd0;
+            ring_ready <= 1'b0;
+            slot_hold <= 1'b0;
             fetch_issue <= 1'b0;
             fetch_wait <= 1'b0;
             fetch_void <= 1'b0;
             record_valid <= 1'b0;
         end else begin
             wlr_count <= wlr_count + {10'd0, record_write} - {10'd0, pop_now};
-            if ((wlr_count == 11'd0) & record_write) begin
+
+            // a record written into an empty queue, or beside the pop of the last one, is the head
+            if (((wlr_count == 11'd0) | ((wlr_count == 11'd1) & pop_now)) & record_write) begin
                 wlr_head <= queue_slot0;
-            end else if ((wlr_count != 11'd0) & !head_pending & !store_valid & head_first[4]) begin
+            end else if (head_moves & head_first[4]) begin
                 wlr_head <= {wlr_head[9:4], head_first[3:0]};
-            end else if ((wlr_count != 11'd0) & !head_pending & !store_valid) begin
-                wlr_head <= {wlr_head[9:4] + 6'd1, 4'd0};
+            end else if (head_moves & ring_ready & ring_first[4]) begin
+                wlr_head <= {ring_group, ring_first[3:0]};
             end
+            ring_group <= after_first[6] ? after_first[5:0] : any_first[5:0];
+            ring_ready <= head_moves & !pop_now & any_first[6];
+
+            slot_hold <= fetch_want & store_valid & !slot_hold;
             fetch_issue <= fetch_start;
             fetch_wait <= fetch_issue;
             if (fetch_start) begin
@@ -381,19 +458,19 @@ module wlr_unit (
             end
             if (pop_now) begin
                 record_valid <= 1'b0;
-            end else if (fetch_wait & !fetch_void) begin
+            end else if ((fetch_wait & !fetch_void) | store_head) begin
                 record_valid <= 1'b1;
             end
         end
     end
 
     // record readout register
-    // its clock runs only while a fetch returns data or the unit is cleared
+    // its clock runs only while a fetch returns data, a store writes the head or the unit is cleared
     wire record_clk;
 
     bagley_clock_gate u_record_gate (
         .clk         (clk),
-        .enable      (~rst_n | engine_clear | fetch_wait),
+        .enable      (~rst_n | engine_clear | fetch_wait | store_head),
         .scan_enable (scan_enable),
         .gated_clk   (record_clk)
     );
@@ -405,6 +482,8 @@ module wlr_unit (
             wlr_record <= 64'd0;
         end else if (!pop_now & fetch_wait & !fetch_void) begin
             wlr_record <= record_data;
+        end else if (!pop_now & store_head) begin
+            wlr_record <= store_data;
         end
     end
 
@@ -415,8 +494,8 @@ module wlr_unit (
             record_written <= 1'b0;
             record_dropped <= 1'b0;
         end else begin
-            wlr_stalled <= record_wait & scan_found & scan_blocked & !engine_clear;
-            record_written <= store_valid;
+            wlr_stalled <= record_wait & (queue_count == 2'd0) & scan_found & scan_blocked & !engine_clear;
+            record_written <= store_valid & !engine_clear;
             record_dropped <= record_drop & !engine_clear;
         end
     end

@@ -55,7 +55,7 @@ module wlr_gate_watch (
         .clk       (clk),
         .rst_n     (rst_n),
         .gated_clk (record_clk),
-        .touched   (engine_clear | fetch_wait)
+        .touched   (engine_clear | fetch_wait | (store_valid & (update_slot == wlr_head)))
     );
 
     bagley_gate_check #(.UNIT("wlr_unit"), .GATE("u_records.gated_read.u_read_gate")) u_record_read (
