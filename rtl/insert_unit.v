@@ -181,10 +181,8 @@ module insert_unit (
     reg  [383:0] held_count;
     reg  [11:0]  total;
     wire [31:0]  bin_used;
-    reg  [4:0]   worst_bin;
     reg  [10:0]  stage_bin_head;
     reg  [10:0]  move_bin_head;
-    reg  [10:0]  worst_bin_head;
     wire         table_clear;
     wire         push_enable;
     wire [4:0]   push_bin;
@@ -193,16 +191,74 @@ module insert_unit (
     wire         current_enable;
     wire         current_clk;
 
-    // victim
-    reg          victim_valid;
-    reg  [10:0]  victim_index;
-    reg  [9:0]   victim_set;
-    reg  [15:0]  victim_cost;
-    reg  [10:0]  victim_next;
-    reg          victim_has;
-    reg          victim_way;
-    reg  [4:0]   victim_bin;
-    reg  [4:0]   victim_level_bin;
+    // victim queue, slot 0 the victim, then the tokens after it in victim order
+    localparam integer ORDER_DEPTH = 3;
+
+    reg  [ORDER_DEPTH-1:0]    order_valid;
+    reg  [11*ORDER_DEPTH-1:0] order_index;
+    reg  [10*ORDER_DEPTH-1:0] order_set;
+    reg  [16*ORDER_DEPTH-1:0] order_cost;
+    reg  [11*ORDER_DEPTH-1:0] order_next;
+    reg  [ORDER_DEPTH-1:0]    order_has;
+    reg  [ORDER_DEPTH-1:0]    order_way;
+    reg  [5*ORDER_DEPTH-1:0]  order_bin;
+    reg  [5*ORDER_DEPTH-1:0]  order_level;
+    reg  [ORDER_DEPTH-1:0]    order_new_valid;
+    reg  [11*ORDER_DEPTH-1:0] order_new_index;
+    reg  [10*ORDER_DEPTH-1:0] order_new_set;
+    reg  [16*ORDER_DEPTH-1:0] order_new_cost;
+    reg  [11*ORDER_DEPTH-1:0] order_new_next;
+    reg  [ORDER_DEPTH-1:0]    order_new_has;
+    reg  [ORDER_DEPTH-1:0]    order_new_way;
+    reg  [5*ORDER_DEPTH-1:0]  order_new_bin;
+    reg  [5*ORDER_DEPTH-1:0]  order_new_level;
+    reg  [ORDER_DEPTH-1:0]    order_shifted_valid;
+    reg  [11*ORDER_DEPTH-1:0] order_shifted_index;
+    reg  [10*ORDER_DEPTH-1:0] order_shifted_set;
+    reg  [16*ORDER_DEPTH-1:0] order_shifted_cost;
+    reg  [11*ORDER_DEPTH-1:0] order_shifted_next;
+    reg  [ORDER_DEPTH-1:0]    order_shifted_has;
+    reg  [ORDER_DEPTH-1:0]    order_shifted_way;
+    reg  [5*ORDER_DEPTH-1:0]  order_shifted_bin;
+    reg  [5*ORDER_DEPTH-1:0]  order_shifted_level;
+    reg  [ORDER_DEPTH-1:0]    order_shifted_after;
+    reg          filed_insert;
+    reg          filed_fits;
+
+    wire         victim_valid;
+    wire [10:0]  victim_index;
+    wire [9:0]   victim_set;
+    wire [15:0]  victim_cost;
+    wire [10:0]  victim_next;
+    wire         victim_has;
+    wire         victim_way;
+    wire [4:0]   victim_bin;
+    wire [4:0]   victim_level_bin;
+    wire         victim_pop;
+    wire         victim_file;
+    wire [10:0]  filed_index;
+    wire [10:0]  filed_next;
+    wire [9:0]   filed_set;
+    wire [15:0]  filed_cost;
+    wire         filed_has;
+    wire         filed_way;
+    wire [4:0]   filed_bin;
+
+    // read target
+    wire         known;
+    reg  [4:0]   last_bin;
+    reg  [10:0]  last_next;
+    reg  [3:0]   last_same;
+    reg  [5:0]   lower_limit;
+    reg  [11:0]  last_count;
+    reg          lower_any;
+    reg  [4:0]   lower_bin;
+    reg  [10:0]  lower_head;
+    wire         last_more;
+    wire         target_any;
+    wire         room;
+    wire [10:0]  target_index;
+    wire [4:0]   target_bin;
     wire [15:0]  fetched_cost;
     wire [15:0]  fetched_shifted;
     wire [4:0]   fetched_level_bin;
@@ -215,7 +271,6 @@ module insert_unit (
     reg  [15:0]  fetch_fix_cost;
     wire         fetch_start;
     wire         merge_fetched;
-    wire         merge_victim;
 
     // token write
     wire         token_write;
@@ -241,6 +296,7 @@ module insert_unit (
     reg  [31:0]  count_wlr_dropped;
 
     integer b;
+    integer q;
 
     // hash ways
     bagley_sram_2p_1024x32 u_way0 (
@@ -500,27 +556,14 @@ module insert_unit (
     endgenerate
 
     always @(*) begin
-        worst_bin = 5'd0;
         stage_bin_head = 11'd0;
         move_bin_head = 11'd0;
         for (b = 0; b < 32; b = b + 1) begin
-            if (bin_used[b]) begin
-                worst_bin = b[4:0];
-            end
             if (stage_bin == b[4:0]) begin
                 stage_bin_head = next_head[11*b +: 11];
             end
             if (victim_level_bin == b[4:0]) begin
                 move_bin_head = next_head[11*b +: 11];
-            end
-        end
-    end
-
-    always @(*) begin
-        worst_bin_head = 11'd0;
-        for (b = 0; b < 32; b = b + 1) begin
-            if (worst_bin == b[4:0]) begin
-                worst_bin_head = next_head[11*b +: 11];
             end
         end
     end
@@ -607,17 +650,84 @@ module insert_unit (
         end
     end
 
-    // victim
-    // the head of the worst bin is read ahead whenever the bank is full. A merge
-    // that lands on it while the read is in flight is patched into the record.
+    // victim queue
+    assign victim_valid = order_valid[0];
+    assign victim_index = order_index[10:0];
+    assign victim_set = order_set[9:0];
+    assign victim_cost = order_cost[15:0];
+    assign victim_next = order_next[10:0];
+    assign victim_has = order_has[0];
+    assign victim_way = order_way[0];
+    assign victim_bin = order_bin[4:0];
+    assign victim_level_bin = order_level[4:0];
+
     assign fetched_cost = merge_fetched ? stage_cost : (fetch_fix ? fetch_fix_cost : next_token_read_data[39:24]);
     assign fetched_shifted = fetched_cost >> key_shift;
     assign fetched_level_bin = (fetched_shifted > 16'd63) ? 5'd31 : fetched_shifted[5:1];
     assign move = stage_valid & is_full_miss & victim_valid & (victim_level_bin < victim_bin);
     assign token_write = do_merge | do_insert;
-    assign fetch_start = full & !victim_valid & !fetch_issue & !fetch_wait & !token_write & !move & !table_clear;
     assign merge_fetched = do_merge & (entry_index == fetch_index) & (fetch_issue | fetch_wait);
-    assign merge_victim = do_merge & victim_valid & (entry_index == victim_index);
+
+    // token filed by a push, a replacement or a move
+    assign victim_pop = do_replace | move;
+    assign victim_file = do_insert | move;
+    assign filed_index = move ? victim_index : insert_index;
+    assign filed_next = move ? move_bin_head : token_next;
+    assign filed_set = move ? victim_set : stage_set;
+    assign filed_cost = move ? victim_cost : stage_cost;
+    assign filed_has = move ? victim_has : (insert0 | insert1);
+    assign filed_way = move ? victim_way : insert1;
+    assign filed_bin = move ? victim_level_bin : stage_bin;
+
+    // read target: the token after the last held one, the arriving record included
+    assign known = order_valid[0] | fetch_wait;
+
+    always @(*) begin
+        last_bin = 5'd0;
+        last_next = 11'd0;
+        for (q = 0; q < ORDER_DEPTH; q = q + 1) begin
+            if (order_valid[q]) begin
+                last_bin = order_bin[5*q +: 5];
+                last_next = order_next[11*q +: 11];
+            end
+        end
+        if (fetch_wait) begin
+            last_bin = fetch_bin;
+            last_next = next_token_read_data[60:50];
+        end
+        last_same = {3'd0, fetch_wait};
+        for (q = 0; q < ORDER_DEPTH; q = q + 1) begin
+            if (order_valid[q] & (order_bin[5*q +: 5] == last_bin)) begin
+                last_same = last_same + 4'd1;
+            end
+        end
+        lower_limit = known ? {1'b0, last_bin} : 6'd32;
+        last_count = 12'd0;
+        lower_any = 1'b0;
+        lower_bin = 5'd0;
+        for (b = 0; b < 32; b = b + 1) begin
+            if (last_bin == b[4:0]) begin
+                last_count = next_count[12*b +: 12];
+            end
+            if (bin_used[b] & (b[5:0] < lower_limit)) begin
+                lower_any = 1'b1;
+                lower_bin = b[4:0];
+            end
+        end
+        lower_head = 11'd0;
+        for (b = 0; b < 32; b = b + 1) begin
+            if (lower_bin == b[4:0]) begin
+                lower_head = next_head[11*b +: 11];
+            end
+        end
+    end
+
+    assign last_more = known & (last_count != {8'd0, last_same});
+    assign target_any = last_more | lower_any;
+    assign target_index = last_more ? last_next : lower_head;
+    assign target_bin = last_more ? last_bin : lower_bin;
+    assign room = fetch_wait ? !order_valid[ORDER_DEPTH-2] : !order_valid[ORDER_DEPTH-1];
+    assign fetch_start = full & room & target_any & !fetch_issue & !token_write & !move & !table_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -635,8 +745,8 @@ module insert_unit (
             fetch_issue <= fetch_start;
             fetch_wait <= fetch_issue;
             if (fetch_start) begin
-                fetch_index <= worst_bin_head;
-                fetch_bin <= worst_bin;
+                fetch_index <= target_index;
+                fetch_bin <= target_bin;
                 fetch_fix <= 1'b0;
             end else if (merge_fetched) begin
                 fetch_fix <= 1'b1;
@@ -645,32 +755,126 @@ module insert_unit (
         end
     end
 
+    // merges, arriving record, pop, then the filed token goes before the first
+    // token of a bin not above its own, held, in flight or the read target
+    always @(*) begin
+        order_new_valid = order_valid;
+        order_new_index = order_index;
+        order_new_set = order_set;
+        order_new_cost = order_cost;
+        order_new_next = order_next;
+        order_new_has = order_has;
+        order_new_way = order_way;
+        order_new_bin = order_bin;
+        order_new_level = order_level;
+        for (q = 0; q < ORDER_DEPTH; q = q + 1) begin
+            if (do_merge & order_valid[q] & (order_index[11*q +: 11] == entry_index)) begin
+                order_new_cost[16*q +: 16] = stage_cost;
+                order_new_level[5*q +: 5] = stage_bin;
+            end
+            if (fetch_wait & !order_valid[q] & ((q == 0) || order_valid[(q == 0) ? 0 : q - 1])) begin
+                order_new_valid[q] = 1'b1;
+                order_new_index[11*q +: 11] = fetch_index;
+                order_new_set[10*q +: 10] = next_token_read_data[9:0] ^ next_token_read_data[19:10];
+                order_new_cost[16*q +: 16] = fetched_cost;
+                order_new_next[11*q +: 11] = next_token_read_data[60:50];
+                order_new_has[q] = next_token_read_data[62];
+                order_new_way[q] = next_token_read_data[63];
+                order_new_bin[5*q +: 5] = fetch_bin;
+                order_new_level[5*q +: 5] = fetched_level_bin;
+            end
+        end
+
+        if (victim_pop) begin
+            order_shifted_valid = {1'b0, order_new_valid[ORDER_DEPTH-1:1]};
+            order_shifted_index = {11'd0, order_new_index[11*ORDER_DEPTH-1:11]};
+            order_shifted_set = {10'd0, order_new_set[10*ORDER_DEPTH-1:10]};
+            order_shifted_cost = {16'd0, order_new_cost[16*ORDER_DEPTH-1:16]};
+            order_shifted_next = {11'd0, order_new_next[11*ORDER_DEPTH-1:11]};
+            order_shifted_has = {1'b0, order_new_has[ORDER_DEPTH-1:1]};
+            order_shifted_way = {1'b0, order_new_way[ORDER_DEPTH-1:1]};
+            order_shifted_bin = {5'd0, order_new_bin[5*ORDER_DEPTH-1:5]};
+            order_shifted_level = {5'd0, order_new_level[5*ORDER_DEPTH-1:5]};
+        end else begin
+            order_shifted_valid = order_new_valid;
+            order_shifted_index = order_new_index;
+            order_shifted_set = order_new_set;
+            order_shifted_cost = order_new_cost;
+            order_shifted_next = order_new_next;
+            order_shifted_has = order_new_has;
+            order_shifted_way = order_new_way;
+            order_shifted_bin = order_new_bin;
+            order_shifted_level = order_new_level;
+        end
+        filed_fits = !target_any | !(target_bin > filed_bin);
+        filed_insert = filed_fits;
+        for (q = 0; q < ORDER_DEPTH; q = q + 1) begin
+            order_shifted_after[q] = order_shifted_valid[q] & (order_shifted_bin[5*q +: 5] > filed_bin);
+            if (order_shifted_valid[q] & !order_shifted_after[q]) begin
+                filed_insert = 1'b1;
+            end
+        end
+
+        if (victim_file) begin
+            for (q = 0; q < ORDER_DEPTH; q = q + 1) begin
+                if (order_shifted_after[q] | !filed_insert) begin
+                    order_new_valid[q] = order_shifted_valid[q];
+                    order_new_index[11*q +: 11] = order_shifted_index[11*q +: 11];
+                    order_new_set[10*q +: 10] = order_shifted_set[10*q +: 10];
+                    order_new_cost[16*q +: 16] = order_shifted_cost[16*q +: 16];
+                    order_new_next[11*q +: 11] = order_shifted_next[11*q +: 11];
+                    order_new_has[q] = order_shifted_has[q];
+                    order_new_way[q] = order_shifted_way[q];
+                    order_new_bin[5*q +: 5] = order_shifted_bin[5*q +: 5];
+                    order_new_level[5*q +: 5] = order_shifted_level[5*q +: 5];
+                end else if ((q == 0) || order_shifted_after[(q == 0) ? 0 : q - 1]) begin
+                    order_new_valid[q] = 1'b1;
+                    order_new_index[11*q +: 11] = filed_index;
+                    order_new_set[10*q +: 10] = filed_set;
+                    order_new_cost[16*q +: 16] = filed_cost;
+                    order_new_next[11*q +: 11] = filed_next;
+                    order_new_has[q] = filed_has;
+                    order_new_way[q] = filed_way;
+                    order_new_bin[5*q +: 5] = filed_bin;
+                    order_new_level[5*q +: 5] = filed_bin;
+                end else begin
+                    order_new_valid[q] = order_shifted_valid[q - 1];
+                    order_new_index[11*q +: 11] = order_shifted_index[11*(q-1) +: 11];
+                    order_new_set[10*q +: 10] = order_shifted_set[10*(q-1) +: 10];
+                    order_new_cost[16*q +: 16] = order_shifted_cost[16*(q-1) +: 16];
+                    order_new_next[11*q +: 11] = order_shifted_next[11*(q-1) +: 11];
+                    order_new_has[q] = order_shifted_has[q - 1];
+                    order_new_way[q] = order_shifted_way[q - 1];
+                    order_new_bin[5*q +: 5] = order_shifted_bin[5*(q-1) +: 5];
+                    order_new_level[5*q +: 5] = order_shifted_level[5*(q-1) +: 5];
+                end
+            end
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            victim_valid <= 1'b0;
-            victim_index <= 11'd0;
-            victim_set <= 10'd0;
-            victim_cost <= 16'd0;
-            victim_next <= 11'd0;
-            victim_has <= 1'b0;
-            victim_way <= 1'b0;
-            victim_bin <= 5'd0;
-            victim_level_bin <= 5'd0;
-        end else if (table_clear | do_replace | move) begin
-            victim_valid <= 1'b0;
-        end else if (fetch_wait) begin
-            victim_valid <= 1'b1;
-            victim_index <= fetch_index;
-            victim_set <= next_token_read_data[9:0] ^ next_token_read_data[19:10];
-            victim_next <= next_token_read_data[60:50];
-            victim_has <= next_token_read_data[62];
-            victim_way <= next_token_read_data[63];
-            victim_bin <= fetch_bin;
-            victim_cost <= fetched_cost;
-            victim_level_bin <= fetched_level_bin;
-        end else if (merge_victim) begin
-            victim_cost <= stage_cost;
-            victim_level_bin <= stage_bin;
+            order_valid <= {ORDER_DEPTH{1'b0}};
+            order_index <= {11*ORDER_DEPTH{1'b0}};
+            order_set <= {10*ORDER_DEPTH{1'b0}};
+            order_cost <= {16*ORDER_DEPTH{1'b0}};
+            order_next <= {11*ORDER_DEPTH{1'b0}};
+            order_has <= {ORDER_DEPTH{1'b0}};
+            order_way <= {ORDER_DEPTH{1'b0}};
+            order_bin <= {5*ORDER_DEPTH{1'b0}};
+            order_level <= {5*ORDER_DEPTH{1'b0}};
+        end else if (table_clear) begin
+            order_valid <= {ORDER_DEPTH{1'b0}};
+        end else begin
+            order_valid <= order_new_valid;
+            order_index <= order_new_index;
+            order_set <= order_new_set;
+            order_cost <= order_new_cost;
+            order_next <= order_new_next;
+            order_has <= order_new_has;
+            order_way <= order_new_way;
+            order_bin <= order_new_bin;
+            order_level <= order_new_level;
         end
     end
 
@@ -681,7 +885,7 @@ module insert_unit (
 
     assign next_token_enable = token_write | move | fetch_start;
     assign next_token_write = token_write | move;
-    assign next_token_address = token_write ? token_address : (move ? victim_index : worst_bin_head);
+    assign next_token_address = token_write ? token_address : (move ? victim_index : target_index);
     assign next_token_write_data = move ? {3'd0, move_bin_head, 50'd0} : token_data;
     assign next_token_write_mask = move ? NEXT_MASK : (do_merge ? MERGE_MASK : {64{1'b1}});
 
