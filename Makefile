@@ -19,6 +19,7 @@ include tests/survivors.mk
 include tests/walk.mk
 include tests/restart.mk
 include tests/restart_long.mk
+include tests/races.mk
 include tests/antenna.mk
 include flow/flow.mk
 include flow/eco.mk
@@ -51,7 +52,7 @@ define count_steps
 endef
 
 # every check of continuous integration
-CI_STEPS = check-model function check-gate check-gate-bad check-gates check-gates-bad check-ring check-ring-bad check-survivors check-survivors-bad check-walk check-walk-bad check-restart check-restart-bad check-restart-long check-restart-long-bad check-reset-rtl check-reset-bad place check-floorplan check-floorplan-flipped \
+CI_STEPS = check-model function check-gate check-gate-bad check-gates check-gates-bad check-ring check-ring-bad check-survivors check-survivors-bad check-walk check-walk-bad check-restart check-restart-bad check-restart-long check-restart-long-bad check-races check-races-bad check-reset-rtl check-reset-bad place check-floorplan check-floorplan-flipped \
     check-sources check-sources-moved equivalence early
 
 ci:
@@ -59,7 +60,7 @@ ci:
 
 # the project's own checks of the finished layout, each beside the case that it must fail
 OWN_CHECKS = check-sources check-sources-moved check-clock check-clock-tight clock-report check-scan check-scan-cut check-scan-low check-scan-low-start \
-    check-reset check-reset-bad check-gate check-gate-bad check-gates check-gates-bad check-ring check-ring-bad check-survivors check-survivors-bad check-walk check-walk-bad check-restart check-restart-bad check-restart-long check-restart-long-bad check-em check-em-bad check-layout check-layout-bad handoff
+    check-reset check-reset-bad check-gate check-gate-bad check-gates check-gates-bad check-ring check-ring-bad check-survivors check-survivors-bad check-walk check-walk-bad check-restart check-restart-bad check-restart-long check-restart-long-bad check-races check-races-bad check-races-low check-em check-em-bad check-layout check-layout-bad handoff
 
 # the whole level from a clean checkout to GDS, then the sign-off and the project's own checks
 signoff: final gds
