@@ -1,12 +1,8 @@
 SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/bagley_eco.toml
+SIGNOFF_CONFIG ?= signoff/bagley.toml
 SIGNOFF_CORES ?= 8
-
-# the layout flow ends in release 1.1's database, and the scan output change on it is the final one
-ECO_BUILD ?= $(BUILD)/eco
-FINAL ?= $(ECO_BUILD)/final
 
 .PHONY: all ci signoff signoff-verdict function
 
@@ -22,7 +18,6 @@ include tests/restart_long.mk
 include tests/races.mk
 include tests/antenna.mk
 include flow/flow.mk
-include flow/eco.mk
 include tests/scan.mk
 include tests/scan_low.mk
 include tools/reset.mk
@@ -59,7 +54,7 @@ ci:
 	$(call count_steps,$(CI_STEPS))
 
 # the project's own checks of the finished layout, each beside the case that it must fail
-OWN_CHECKS = check-sources check-sources-moved check-clock check-clock-tight clock-report check-scan check-scan-cut check-scan-low check-scan-low-start \
+OWN_CHECKS = check-sources check-sources-moved check-clock check-clock-tight clock-report check-scan check-scan-cut check-scan-low check-scan-low-bypass \
     check-reset check-reset-bad check-gate check-gate-bad check-gates check-gates-bad check-ring check-ring-bad check-survivors check-survivors-bad check-walk check-walk-bad check-restart check-restart-bad check-restart-long check-restart-long-bad check-races check-races-bad check-races-low check-em check-em-bad check-layout check-layout-bad handoff
 
 # the whole level from a clean checkout to GDS, then the sign-off and the project's own checks

@@ -40,11 +40,9 @@ set pad [$db findMaster sg13g2_IOPadIn]
 set pad_width [um [$pad getWidth]]
 set pad_depth [um [$pad getHeight]]
 
-# The core is sized for the cells as the tree, repair and hold buffers leave them after routing, so
-# the routed design holds the target and the placed one lies about a point below it.
+# The outline is frozen, so the core keeps its size and the utilization is only reported here, for
+# the cells as the tree, repair and hold buffers leave them after routing.
 set routed_area [expr {$cell_area * (1 + $cell_growth)}]
-set core_needed [expr {($routed_area + $macro_area) / $core_utilization + $keepout_size * $keepout_size}]
-set core_size [expr {round(sqrt($core_needed) / $grid_step) * $grid_step}]
 set core_margin [expr {ceil(($pad_ring_offset + $pad_depth + $core_ring_space) / $grid_step) * $grid_step}]
 set die_size [expr {$core_size + 2 * $core_margin}]
 set core_right [expr {$core_margin + $core_size}]

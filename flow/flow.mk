@@ -98,8 +98,7 @@ $(FLOW_BUILD)/eco/bagley_chip.odb: $(FLOW_BUILD)/eco/inputs.md5
 	ECO_SDC=$(ECO_SDC) $(call layout,flow/eco.tcl,$(@D)/eco.log) || { grep -E '^eco:|^Error|ERROR' $(@D)/eco.log; exit 1; }
 	@grep -E '^eco:' $(@D)/eco.log
 
-# final database of the layout flow, from the change or, with FINAL_STAGE=route, from the router.
-# It is the start of the scan output change, whose database is FINAL.
+# final database of the layout flow, from the timing repair or, with FINAL_STAGE=route, from the router
 FINAL_STAGE ?= eco
 START = $(FLOW_BUILD)/final
 FINAL ?= $(START)

@@ -184,6 +184,7 @@ proc scan_stitch {} {
 
     set total [llength $flops]
     set position 0
+    set test_mode [scan_pad_net TEST_MODE p2c]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set size [expr {($total * ($chain + 1)) / $chains - ($total * $chain) / $chains}]
         set groups [dict create]
@@ -244,11 +245,22 @@ proc scan_stitch {} {
             set domain [expr {[dict get $unit falling] ? "falling" : [dict get $unit domain]}]
         }
 
-        # the scan output pad leaves its tie cell for the chain
+        # The chain reaches its scan output pad through an AND with TEST_MODE, which holds the pad
+        # at 0 in func. The pad leaves its tie cell for the gate.
         set output [scan_pad_pin $out_port c2p]
         set tie_net [$output getNet]
+        set gate [odb::dbInst_create $block [$db findMaster $::scan_out_gate] "scan_out_gate_$chain"]
+        set pin_box [$output getBBox]
+        set core [$block getCoreArea]
+        $gate setLocation [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}] \
+            [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $test_mode
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$gate findITerm X] connect $gated
         $output disconnect
-        $output connect $net
+        $output connect $gated
         if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
             odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
             odb::dbNet_destroy $tie_net

@@ -7,6 +7,8 @@ set design_top bagley_chip
 
 # floorplan
 set core_utilization 0.52
+# the frozen outline: 2,812.32 um of core in a 3,538.08 um die
+set core_size 2812.32
 set cell_growth 0.115
 set keepout_size 300.0
 # the pads stand 140 um inside the die edge, leaving room for bond pads and the seal ring
@@ -50,6 +52,7 @@ set scan_twins {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan_lockup sg13g2_dllrq_1
+set scan_out_gate sg13g2_and2_1
 
 # placement
 set place_density 0.60

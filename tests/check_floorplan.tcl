@@ -263,7 +263,8 @@ proc next_in_chain {net} {
             if {$pin eq "c2p" && [string match SCAN_OUT* [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]]} {
                 set output $iterm
             }
-            if {[regexp {^sg13g2_(buf|inv)_} $master] && [$iterm isInputSignal]} {
+            # buffers, and the AND with TEST_MODE in front of each scan output pad
+            if {([regexp {^sg13g2_(buf|inv)_} $master] && [$iterm isInputSignal]) || ([regexp {^sg13g2_and2_} $master] && $pin eq "A")} {
                 foreach next [$inst getITerms] {
                     if {[$next isOutputSignal]} { lappend pending [$next getNet] }
                 }

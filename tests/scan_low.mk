@@ -10,12 +10,9 @@ include tests/scan.mk
 endif
 
 SCAN_LOW_NETLIST ?= $(FINAL)/bagley_chip.v
-SCAN_LOW_START_NETLIST ?= $(START)/bagley_chip.v
 SCAN_LOW_DIR ?= $(BUILD)/scan_low
 SCAN_LOW_JOBS ?= 4
 SCAN_LOW_TIMEOUT ?= 900
-# Seed 2 starts SCAN_OUT of release 1.1 at 1100 where seed 1 happens to start it at 0000, so the
-# failing case also shows the outputs before RST_N takes hold.
 SCAN_LOW_SEED ?= 2
 SCAN_LOW_BENCH := tests/scan_low/scan_low_bench.v
 SCAN_LOW_ARGS := $(ARGS_workload) +period_ns=10
@@ -25,18 +22,21 @@ SCAN_LOW_ARGS := $(ARGS_workload) +period_ns=10
 SCAN_LOW_MODELS = $(SCAN_DIR)/cells.v $(sort $(wildcard models/sg13g2_IOPad*.v)) tests/scan/sg13g2_slgcp_1.v \
 	$(filter $(KIT_SRAM)/%,$(KIT_MODELS))
 
-.PHONY: check-scan-low check-scan-low-start
+.PHONY: check-scan-low check-scan-low-bypass
 
 # a copy of each netlist, renewed only when it changes
-$(SCAN_LOW_DIR)/eco/bagley_chip.v: FORCE
+$(SCAN_LOW_DIR)/final/bagley_chip.v: FORCE
 	@test -f $(SCAN_LOW_NETLIST) || { echo "check-scan-low: netlist $(SCAN_LOW_NETLIST) missing"; exit 1; }
 	@mkdir -p $(@D)
 	@cmp -s $(SCAN_LOW_NETLIST) $@ || cp $(SCAN_LOW_NETLIST) $@
 
-$(SCAN_LOW_DIR)/start/bagley_chip.v: FORCE
-	@test -f $(SCAN_LOW_START_NETLIST) || { echo "check-scan-low-start: netlist $(SCAN_LOW_START_NETLIST) missing"; exit 1; }
+# the bad copy: the four ANDs in front of the scan output pads see 1 in place of TEST_MODE
+$(SCAN_LOW_DIR)/bypass/bagley_chip.v: $(SCAN_LOW_DIR)/final/bagley_chip.v
 	@mkdir -p $(@D)
-	@cmp -s $(SCAN_LOW_START_NETLIST) $@ || cp $(SCAN_LOW_START_NETLIST) $@
+	@perl -0pe 's/(sg13g2_and2_\d+\s+scan_out_gate_\d+\s*\([^;]*?\.B\()[^)]*\)/$${1}1\x27b1)/g' $< > $@.new
+	@changed=$$(diff $< $@.new | grep -c '^>'); \
+	if [ "$$changed" != 4 ]; then echo "check-scan-low-bypass: the edit changed $$changed lines, not 4"; rm $@.new; exit 1; fi
+	@mv $@.new $@
 
 $(SCAN_LOW_DIR)/%/Vscan_low_bench: $(SCAN_LOW_DIR)/%/bagley_chip.v $(SCAN_LOW_MODELS) $(BENCH_FILES) $(SCAN_LOW_BENCH)
 	@rm -rf $(@D)/obj
@@ -67,28 +67,28 @@ scan_low_count = sed -nE 's/^scan low watch: ([0-9]+) values other than 0 on SCA
 scan_low_bench_passed = { grep -qx 'BENCH PASS' $(SCAN_LOW_DIR)/$(1)/workload.log \
 	&& ! grep 'BENCH FAIL' $(SCAN_LOW_DIR)/$(1)/workload.log | grep -qv '^BENCH FAIL scan low watch:'; }
 
-check-scan-low: $(SCAN_LOW_DIR)/eco/Vscan_low_bench
-	@$(call scan_low_run,eco); \
-	count=$$($(call scan_low_count,eco)); \
+check-scan-low: $(SCAN_LOW_DIR)/final/Vscan_low_bench
+	@$(call scan_low_run,final); \
+	count=$$($(call scan_low_count,final)); \
 	if [ $$status -ne 0 ] || [ -z "$$count" ]; then \
 		echo "check-scan-low: FAIL, the run did not end with the watch's summary (exit status $$status)"; exit 1; \
-	elif ! $(call scan_low_bench_passed,eco); then \
+	elif ! $(call scan_low_bench_passed,final); then \
 		echo "check-scan-low: FAIL, the workload run did not pass"; exit 1; \
-	elif [ $$count -ne 0 ] || grep -q 'BENCH FAIL' $(SCAN_LOW_DIR)/eco/workload.log; then \
+	elif [ $$count -ne 0 ] || grep -q 'BENCH FAIL' $(SCAN_LOW_DIR)/final/workload.log; then \
 		echo "check-scan-low: FAIL, SCAN_OUT left 0 $$count times in func"; exit 1; \
 	fi; \
 	echo "check-scan-low: passed, SCAN_OUT held 0 through the workload run"
 
-# The netlist of release 1.1, whose scan outputs follow the chains in func, must pass the
-# workload run and fail on the watch alone.
-check-scan-low-start: $(SCAN_LOW_DIR)/start/Vscan_low_bench
-	@$(call scan_low_run,start); \
-	count=$$($(call scan_low_count,start)); \
+# The copy whose scan output gates are bypassed must pass the workload run and fail on the watch
+# alone.
+check-scan-low-bypass: $(SCAN_LOW_DIR)/bypass/Vscan_low_bench
+	@$(call scan_low_run,bypass); \
+	count=$$($(call scan_low_count,bypass)); \
 	if [ $$status -ne 0 ] || [ -z "$$count" ]; then \
-		echo "check-scan-low-start: FAIL, the run did not end with the watch's summary (exit status $$status)"; exit 1; \
-	elif ! $(call scan_low_bench_passed,start); then \
-		echo "check-scan-low-start: FAIL, the workload run failed, but not on the watch alone"; exit 1; \
-	elif [ $$count -eq 0 ] || ! grep -q '^BENCH FAIL scan low watch:' $(SCAN_LOW_DIR)/start/workload.log; then \
-		echo "check-scan-low-start: FAIL, the watch passed a netlist whose scan outputs follow the chains"; exit 1; \
+		echo "check-scan-low-bypass: FAIL, the run did not end with the watch's summary (exit status $$status)"; exit 1; \
+	elif ! $(call scan_low_bench_passed,bypass); then \
+		echo "check-scan-low-bypass: FAIL, the workload run failed, but not on the watch alone"; exit 1; \
+	elif [ $$count -eq 0 ] || ! grep -q '^BENCH FAIL scan low watch:' $(SCAN_LOW_DIR)/bypass/workload.log; then \
+		echo "check-scan-low-bypass: FAIL, the watch passed a netlist whose scan outputs follow the chains"; exit 1; \
 	fi; \
-	echo "check-scan-low-start: passed, the watch failed the start netlist with $$count values other than 0"
+	echo "check-scan-low-bypass: passed, the watch failed the bypassed netlist with $$count values other than 0"
