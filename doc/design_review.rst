@@ -331,7 +331,8 @@ Release 1.2
 ===========
 
 The plan of release 1.2 holds the scan outputs at 0 in functional mode by a change on release
-1.1's routed database. Its review, against the requirements and the sign-off's notes on frozen
+1.1's routed database. The layout that followed it is built anew from synthesis, with the ANDs
+placed by the scan stage, so the rows below apply to that change alone. Its review, against the requirements and the sign-off's notes on frozen
 databases, equivalence and changes, found three faults (E1 to E3), each checked against the plan,
 the pad order and those notes before the plan was changed. It also found the shift budget stated
 backwards (the outputs are strobed 10 ns before the next edge, so the path has 40 ns of the 50 ns

@@ -281,7 +281,8 @@ interface from the same source.
    a late line would be filed as the first new one.
 #. Release RST_N with CLK_IN, RCK and SCK running and CS_N still high.
 #. After the release the tag sweep takes 512 clk cycles (5.12 us), and STATUS reads 0x00000102
-   until it ends and 0x00000100 after. SD beats are ignored until two SCK edges after the release.
+   until it ends and 0x00000100 after. SD beats on the first two rising SCK edges after the
+   release are ignored, and the next SD_START from the third edge on is taken.
 #. The host writes BEAM, START_NODE and IRQ_ENABLE and sets CTRL.RUN
    (*Bagley-ASR interface*, section Operation).
 

@@ -324,7 +324,7 @@ Registers
 =========
 
 Registers are 32 bits wide at word addresses 0x00 to 0x7F. Unlisted addresses
-read 0 and ignore writes, and unused bits read 0. N is ``DIST_ENTRIES`` (16 in
+read 0 and ignore writes, and unused bits read 0. WLR_POP reads 0. N is ``DIST_ENTRIES`` (16 in
 this build), and the reset values depend on it where noted. The last column
 gives the outcome of ENGINE_RESET. "Cleared" means the register returns to its
 RST_N value.
@@ -417,7 +417,7 @@ RST_N value.
    * - 0x0F
      - BEST_FINAL_COST
      - RO
-     - 0x00000000
+     - 0x0000FFFF
      - As BEST_COST. Cleared.
    * - 0x10
      - PRUNED
@@ -537,6 +537,9 @@ STATUS (0x02):
 Bits    Field           Meaning
 ======  ==============  =======================================================
 [0]     frame_active    A frame runs, from taking a score bank to its end.
+                        The bank fields change with it at the take, and
+                        follow it one clk cycle later at the frame end and
+                        two cycles later at ENGINE_RESET.
 [1]     engine_reset    An engine reset, or the tag sweep after RST_N, is in
                         progress.
 [2]     score_reset     A score reset is in progress.
@@ -626,9 +629,9 @@ specification*, section Resets. At the ports they are these.
    * - Reset
      - At the ports
    * - RST_N
-     - CMD goes to 0 at once and the memory is reset with the chip. SD beats are
-       ignored until the sck reset synchronizer releases, two SCK edges after
-       RST_N rises, and the next SD_START is then taken. A transaction with
+     - CMD goes to 0 at once and the memory is reset with the chip. SD beats on
+       the first two rising SCK edges after RST_N rises are ignored, and the
+       next SD_START from the third edge on is taken. A transaction with
        CS_N low is cut and its write, if not completed, is lost. Every register
        takes its RST_N value.
    * - CTRL.ENGINE_RESET
@@ -637,8 +640,10 @@ specification*, section Resets. At the ports they are these.
        SPI and the configuration registers are not affected, and the other
        registers follow the register map.
    * - CTRL.SCORE_RESET
-     - SD beats are ignored while STATUS.score_reset is 1 and the frame being
-       filled is lost. The memory port and SPI are not affected.
+     - SD beats are ignored until the sck side leaves reset, and the frame being
+       filled is lost. STATUS.score_reset clears a few clk cycles later, so a
+       frame started while it reads 1 is either ignored whole or taken whole.
+       The host starts frames once it reads 0. The memory port and SPI are not affected.
    * - CS_N high
      - The SPI framing returns to idle. A write completed at the 40th edge is
        still performed.
@@ -723,9 +728,14 @@ and the host must allow for each.
    * - A bank filled in the cycle in which the engine takes a bank
      - The engine takes the older full bank that was full at the start of the
        cycle. The new bank is taken for the next frame.
+   * - SCORE_RESET in the cycle in which the engine takes a bank
+     - The bank is taken and its frame runs to its end, and the other bank
+       becomes empty.
    * - A score frame during SCORE_RESET
-     - Beats are ignored while STATUS.score_reset is 1. A frame must start
-       with SD_START after that.
+     - SD beats are ignored until the sck side leaves reset. STATUS.score_reset
+       clears a few clk cycles later, so a frame started while it reads 1 is
+       either ignored whole or taken whole. The host starts frames once it
+       reads 0.
    * - DQ beats with no line owed
      - Ignored.
    * - RST_N during a memory request

@@ -123,7 +123,8 @@ SCAN_EN opens every gate in scan shift.
        WLR_POP request while the head is in the group
    * - ``wlr_unit``
      - WLR_RECORD readout register (64 bits)
-     - an engine clear, or a record fetch returning from the record memory
+     - an engine clear, a record fetch returning from the record memory, or a
+       record stored into the head slot
    * - ``wlr_unit``
      - current liveness map (1,024 bits)
      - the frame swap
@@ -377,8 +378,15 @@ of the two ways by forwarding registers during the two cycles before its
 decision, so the back end produces exactly the results of the sequential rules
 in section Search rules.
 
-The back end stops in order when a victim must be fetched or moved and when a
-record allocation waits for the host to drain a slot. A successor that is not
+While the next bank is full, ``insert_unit`` holds the victim and the next two
+tokens in victim order (along the worst bin's list, then the heads of the bins
+below it). A token filed by a push, a replacement or a move enters that queue at
+its place in victim order, a merge updates a held token's cost and bin, and the
+queue is refilled by reads of the next bank in cycles in which the back end does
+not write it. The back end stops in order for one cycle for each victim move,
+when a full-bank miss finds no victim held (at most three cycles, when
+replacements outrun the reads ahead), and when a record allocation waits for the
+host to drain a slot. A successor that is not
 taken in its decision cycle waits in the ``datapath`` queue, which holds the
 three successors that can still be on their way, and ``insert_unit`` keeps a
 copy of their hash ways that follows every later write. ``arc_ready`` is
@@ -661,8 +669,8 @@ records), the successor is dropped and counted in WLR_DROPPED, and nothing of
 the action happens (victim moves already made stand). Otherwise a slot *r* is
 allocated and the record {word = output label, predecessor = w_in, frame = f,
 cost = c} is written there, and the successor's link w_out is *r*, valid. If
-the output label is 0, w_out = w_in. In both cases, if w_out is valid its slot
-is marked live in the map of the next bank.
+the output label is 0, w_out = w_in. In both cases, if the action writes and
+w_out is valid, its slot is marked live in the map of the next bank.
 
 Apply
 -----
@@ -741,6 +749,16 @@ always names its own record. A stop for a pending slot always ends, because the
 host can drain it. Without the all-live drop the search would wait for good once
 live links held every slot, because the links of the current bank are only
 released at the swap.
+
+The readout follows the oldest pending slot. After a pop the head moves within
+its group of 16 slots in one cycle, and to any other group in two, through a
+search of the 64 group flags over the whole ring that starts after the head's
+group. The record reaches WLR_WORD and WLR_INFO at most seven clk cycles after
+the pop, and a record stored into the head slot is loaded as it is stored. A
+read of the record macro for the readout needs a cycle without a store, so when
+a store is due the allocator holds the free slot back for one cycle, which can
+cost the engine that cycle. At the fastest SPI timing the next transaction's
+first read is sampled 32 clk cycles after the pop.
 
 
 Frame sequencing
@@ -830,14 +848,13 @@ Scan and test
 The chip has two modes, functional (TEST_MODE and SCAN_EN low) and scan shift
 (both high). Every flop is a scan flop, stitched after placement into four
 chains from SCAN_IN[i] to SCAN_OUT[i]. The SCAN_OUT outputs are tied low in the
-RTL. After stitching, each chain's last element reaches its SCAN_OUT pad through
-a two-input AND (``sg13g2_and2_2``) whose other input is TEST_MODE, so SCAN_OUT
-is 0 in functional mode, as in the RTL. TEST_MODE gates the outputs rather than
-SCAN_EN because it stays high through shift and capture, so the captured bit
-shows at SCAN_OUT before the first shift edge. One buffer (``sg13g2_buf_8``)
-beside the TEST_MODE pad feeds the four AND inputs, so TEST_MODE's own net,
-which runs to the test clock muxes, gains only one pin near its pad. The chains
-shift at 20 MHz (50 ns) on CLK_IN and are balanced in length.
+RTL. The stitching puts a two-input AND (``sg13g2_and2_1``, sized by the
+placement's repair) between each chain's last element and its SCAN_OUT pad, with
+TEST_MODE on its other input, so SCAN_OUT is 0 in functional mode, as in the
+RTL. TEST_MODE gates the outputs rather than SCAN_EN because it stays high
+through shift and capture, so the captured bit shows at SCAN_OUT before the
+first shift edge. The chains shift at 20 MHz (50 ns) on CLK_IN and are balanced
+in length.
 
 In TEST_MODE the rck, sck and sclk trees are driven by clk through
 ``bagley_test_clock_mux`` (the kit's ``sg13g2_mux2_2``), which takes clk from a
@@ -853,24 +870,6 @@ reset logic behind the synchronizer. During shift RST_N must be high and CS_N lo
 which keeps the asynchronous clears inactive.
 
 The macros are not in the chains. Their read data flops are.
-
-Scan output change
-------------------
-
-In release 1.1 each SCAN_OUT pad followed the last flop of its chain in
-functional mode, and the four pads took 1.39 mW of the 25.71 mW workload power.
-Release 1.2 adds the ANDs and the buffer as a change on release 1.1's routed
-database, which make rebuilds from release 1.1's scripts, so the scan stage of
-the layout flow is unchanged. The change takes out the filler in the top rows
-where the five cells go, places them with every other cell in its place, and
-reconnects ten nets: TEST_MODE's pad net, the buffer's net, the four chain ends
-and the four pad inputs, each pad's diode staying on its pad input. The ten nets
-are routed in a scratch session in which every other net is special wiring, with
-four times the minimum spacing on Metal3 to Metal5 to keep them off the clock
-wires, and their wiring is spliced into the change's DEF, so that no other wire
-moves. The sign-off's frozen check holds ports, clock tree, placement, pins, pin
-order, outline and every routing and grid layer, with the ten nets as its only
-exceptions. A later full build would put the ANDs into the scan stage.
 
 In shift the AND adds about 0.4 ns to the path from the chain end to the pad,
 which has 40 ns of the 50 ns period since the tester strobes the outputs 10 ns
