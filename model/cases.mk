@@ -9,6 +9,8 @@ cases:
 # each injected fault must be rejected by the image checks
 check-model:
 	python3 model/gen_cases.py --quiet --dist-entries $(DIST_ENTRIES) --check tests/cases
+	python3 tests/cases/races/gen_race_cases.py --check tests/cases/races > /dev/null
+	python3 tests/cases/record_pops/gen_record_pops.py --check tests/cases/record_pops > /dev/null
 	mkdir -p $(BUILD)/model
 	for fault in odd-arc-start wide-node; do \
 		if python3 model/gen_cases.py --quiet --dist-entries $(DIST_ENTRIES) --inject $$fault > $(BUILD)/model/inject-$$fault.log 2>&1; then \

@@ -92,13 +92,13 @@ netlist = "$pads/cdl/sg13g2_io.cdl"
 model = ["models/sg13g2_IOPadIOVss.v"]
 lib = { slow = "$pads/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$pads/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$pads/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
-# the ring-wrap case, beside the twelve runs of the bench's own list, which the design check holds
-# to twelve
+# the ring-wrap case, and a drain whose pops meet record writes in a burst, beside the twelve
+# runs of the bench's own list, which the design check holds to twelve
 [[extra_bench]]
 top = "bagley_tb"
 files = ["tb/bagley_memory.v", "tb/bagley_score_host.v", "tb/bagley_spi_host.v", "tb/bagley_tb.v"]
 timescale = "1ns/1ps"
-plusargs = ["+case=ring_wrap +record_sample=4"]
+plusargs = ["+case=ring_wrap +record_sample=4", "+case=record_pops +record_sample=2000"]
 
 # board load on the output pads
 [[timing.macro_pin]]
