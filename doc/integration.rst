@@ -3,7 +3,7 @@ Bagley-ASR integration notes
 ============================
 
 Bagley-ASR is the chip ``bagley_chip`` in IHP SG13G2. A ring of 72 pads, 18 on each side, stands
-around a flat core of about 51,600 standard cells and 12 SRAM macros, and the core runs at 100 MHz
+around a flat core of about 55,900 standard cells and 12 SRAM macros, and the core runs at 100 MHz
 from CLK_IN. The die is 3,538.08 um square and the core 2,812.32 um square. The functions of the
 pins, the memory, score and SPI protocols and the registers are given in *Bagley-ASR interface*.
 These notes give what the board and the chip integration need beyond that.
@@ -262,7 +262,7 @@ high.
      - none
      - Asynchronous, with 10 ns from the pin to every reset synchronizer and no hold check.
 
-Each budget was met in both modes at all three corners in run 16.
+Each budget was met in both modes at all three corners in run 23.
 The margins left at each port are derived in *Port and memory timing budget*, section Interfaces.
 
 
@@ -409,8 +409,8 @@ Hand-off views
 Figures
 =======
 
-The figures come from run 16, the whole sign-off run on the layout of release 1.1, and from the
-project's own checks on that layout (run record *Release 1.1*).
+The figures come from run 23, the whole sign-off run on the layout of release 1.3, and from the
+project's own checks and clock report on that layout (run record *Release 1.3*).
 
 .. list-table::
    :header-rows: 1
@@ -422,80 +422,80 @@ project's own checks on that layout (run record *Release 1.1*).
      - Run
    * - setup slack at the slow corner, func / shift
      - 0 at 100 MHz / 20 MHz
-     - +1.016 / +4.815 ns
-     - 16
+     - +0.919 / +4.767 ns
+     - 23
    * - hold slack, func and shift
      - 0
-     - +0.111 ns
-     - 16
+     - +0.099 ns
+     - 23
    * - clock insertion, CLK_IN pad to every flop and SRAM clock pin, slow / fast
      - 3.5 ns
-     - 3.140 / 1.200 ns
-     - 16
+     - 3.060 / 1.193 ns
+     - 23
    * - spread of arrival, slow / fast
      - 0.6 ns
-     - 0.443 / 0.153 ns
-     - 16
+     - 0.391 / 0.157 ns
+     - 23
    * - SRAM clock pin insertion, slow / fast
      -
-     - 2.698 to 2.893 / 1.046 to 1.121 ns
-     - 16
+     - 2.670 to 2.834 / 1.036 to 1.109 ns
+     - 23
    * - SRAM clock pin lead over the mean clk flop, slow
      - about 0.15 ns
-     - 0.13 to 0.33 ns
-     - 16
+     - 0.09 to 0.26 ns
+     - 23
    * - worst hold slack into the SRAMs, slow / fast
      - 0
-     - +0.272 / +0.114 ns
-     - 16
+     - +0.240 / +0.104 ns
+     - 23
    * - hold cells
      - under 8 % of standard-cell area
-     - 908 cells, 0.87 %
-     - 16
+     - 886 cells, 0.85 %
+     - 23
    * - power, func, typical corner, workload run
      - 30.0 mW
-     - 25.71 mW
-     - 16
+     - 24.84 mW
+     - 23
    * - static IR drop, worse of VDD and VSS
      - 3 % of 1.2 V
-     - 0.96 % (11.5 mV, VSS)
-     - 16
+     - 0.61 % (7.3 mV, VDD)
+     - 23
    * - current density, worst Metal1 / TopMetal2
      - 1 / 16 mA/um
-     - 0.31 / 0.26 mA/um
-     - 16
+     - 0.31 / 0.27 mA/um
+     - 23
    * - utilization of the core less the keep-out
      - 52 %
-     - 52.11 %
-     - 16
+     - 52.68 %
+     - 23
    * - die area
      - 12,400,000 to 12,520,000 um2
      - 12,518,010 um2
-     - 16
+     - 23
    * - cells, by the sign-off's count
      - 66,000
-     - 51,653
-     - 16
+     - 55,880
+     - 23
    * - DRC with density, LVS
      - no marker, every item
      - 0 markers, 24 of 24
-     - 16
+     - 23
    * - load on the MISO pad, slow corner
      - end of its table, 10 pF
      - 9.85 pF with the 9.5 pF board load
-     - 16
+     - 23
 
 Power by supply
 ---------------
 
-The sign-off reports power by cell, not by supply. Of the 24.32 mW of the workload run in release
-1.2 (run 21p), the core cells and SRAMs draw 8.23 mW from VDD. The pad cells draw 16.08 mW, most of
-it from IOVDD in the output drivers that charge the board loads. CK_OUT alone takes 15.82 mW, since
-it drives 10 pF at 3.3 V and 100 MHz whether or not the memory port is busy. In release 1.1 (run 16,
-and the same in run 20) the total was 25.71 mW, of which the scan output pads took 1.39 mW in func
-because each followed the last flop of its chain. The AND with TEST_MODE now holds them at 0, and
-the five new cells draw about 1.6 uW. The core's share fell from 22.51 mW in release 1.0 to 8.24 mW
-in release 1.1, and the clock gating of the specification is the reason.
+The sign-off reports power by cell, not by supply. Of the 24.84 mW of the workload run in run 23,
+the core cells and SRAMs draw 8.76 mW from VDD. The pad cells draw 16.08 mW, most of it from IOVDD
+in the output drivers that charge the board loads. CK_OUT alone takes most of it, since it drives
+10 pF at 3.3 V and 100 MHz whether or not the memory port is busy. The scan output pads are held at
+0 in func by the AND with TEST_MODE; in release 1.1 each followed the last flop of its chain and the
+four took 1.39 mW. The core's share fell from 22.51 mW in release 1.0 to 8.24 mW in release 1.1,
+and the clock gating of the specification is the reason; release 1.3's added logic brings it to
+8.76 mW.
 
 
 What the sign-off did not judge

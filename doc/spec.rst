@@ -12,7 +12,7 @@ next frame. The host reads the best token and the word-link records over SPI.
 
 The chip is one level, ``bagley``, in IHP SG13G2 at 100 MHz. The top module
 ``bagley_chip`` holds the 72-pad ring around the flat core ``bagley_core``,
-which contains 51,631 standard cells after synthesis and 12 SRAM macros. There
+which contains 55,964 standard cells after synthesis and 12 SRAM macros. There
 are no hardened partitions, so the flat timing of the core is the timing of the
 level.
 Pins, protocols and registers are specified in *Bagley-ASR interface*.
@@ -292,15 +292,18 @@ overridden.
      - 66,834
      -
 
-The final RTL synthesizes to 51,631 cells (51,547 by the sign-off's count), 9,767 of
-them registers. This is well
-above the plan's estimate of about 33,000 cells, and no table size can close the
-gap. The excess lies mainly in state held in registers:
+The final RTL synthesizes to 55,964 cells (55,880 by the sign-off's count), 9,900 of
+them registers. This is well above the plan's estimate of about 33,000 cells, and
+no table size can close the gap. The excess lies mainly in state held in
+registers and in the logic around it:
 
 * 3,072 registers of word-link state, which are the live map of each token bank
   and the pending map, 1,024 bits each, with their set, clear and search logic,
+  the readout's search over the whole ring among it (about 1,900 cells),
 * both bin tables, the next and the current one, each with an 11-bit head and a
   12-bit count for each of the 32 bins (1,472 registers),
+* the victim queue of three tokens in victim order and its read-ahead (about
+  2,000 cells),
 * the frame counters, nine counting and nine latched at the swap, and the arc
   counters, 32 bits each.
 
@@ -917,8 +920,9 @@ counted at the size of its scan flop. The core is sized for that area plus
 1,111,874 um2, so the core area is (2.949 + 1.112) / 0.52 + 0.09 = 7.900 mm2,
 where 0.09 mm2 is the keep-out. Its side of 2,810.7 um is rounded to the grid
 common to the cell sites and rows (30.24 um), which gives a core of 2,812.32 um
-square. The routed layout of release 1.1 (run 16) holds 52.11% utilization, and
-the placed one of run 7 held 51.45%.
+square. The routed layout of release 1.1 (run 16) held 52.11% utilization. The
+outline is frozen, so release 1.3, with about 4% more cell area, keeps that core
+and holds 52.68% (run 23).
 
 The core lies 362.88 um inside the die edge on each side. The pads stand 140 um
 inside the edge and are 180 um deep, and the rest, rounded up to the grid, holds
@@ -1071,7 +1075,7 @@ instead.
 Up to run 8 the SRAM clock pins were scheduled 0.3 ns ahead of the flops, which
 took 0.27 ns more from the paths into the macros than the read paths needed, and
 put the spread at 0.567 ns. The figures below are those of the final layout of
-release 1.1, from the SRAM clock-pin report and the sign-off run 16.
+release 1.3, from the SRAM clock-pin report and the sign-off run 23.
 
 Each clock gate is a node of the tree. The placement puts the gate beside its
 registers, and the tree builder hangs the leaf buffers below it, so the gated
@@ -1081,28 +1085,28 @@ registers are balanced against every other flop and SRAM clock pin.
    :header-rows: 1
    :widths: 50 50
 
-   * - Routed clock tree (run 16)
+   * - Routed clock tree (run 23)
      - Value
    * - Insertion, slow / fast
-     - 3.140 ns / 1.200 ns
+     - 3.060 ns / 1.193 ns
    * - Spread of arrival (skew), slow / fast
-     - 0.443 ns / 0.153 ns
+     - 0.391 ns / 0.157 ns
    * - SRAM clock pin arrival, slow / fast
-     - 2.698 to 2.893 ns / 1.046 to 1.121 ns
+     - 2.670 to 2.834 ns / 1.036 to 1.109 ns
    * - SRAM clock pin lead over the mean clk flop, slow
-     - 0.13 to 0.33 ns
+     - 0.09 to 0.26 ns
    * - Worst hold slack into the SRAMs, slow / fast
-     - +0.272 ns / +0.114 ns
+     - +0.240 ns / +0.104 ns
    * - Hold delay cells
-     - 908, 0.87% of standard-cell area
+     - 886, 0.85% of standard-cell area
    * - Clock gates, of them added for power
      - 90, 41
    * - Lead of a new gate's clock pin over its registers, slow
-     - 0.56 to 0.84 ns
+     - 0.54 to 0.81 ns
    * - Worst setup slack, slow, mode func
-     - +1.016 ns
+     - +0.919 ns
    * - Worst hold slack, both modes
-     - +0.111 ns
+     - +0.099 ns
 
 
 Margins
@@ -1149,11 +1153,11 @@ Clock gate enables
 
 A gate's latch must hold its enable before the clock edge reaches the gate,
 which leads the gated registers by the gate's own delay and the leaf stage
-below it, 0.56 to 0.84 ns at the slow corner in the routed layout. Because the
+below it, 0.54 to 0.81 ns at the slow corner in the routed layout. Because the
 two clock paths part high in the tree, the OCV derate applies to most of the
 insertion. Every enable of the gates added for power is therefore a register or
 a small decode of registers, and the worst of their setup slacks at the gate is
-+2.99 ns at the slow corner (run 16). An enable taken from the insert stage's
++2.77 ns at the slow corner (run 23, the layout tool's clock report). An enable taken from the insert stage's
 commit decision would instead arrive late in the cycle, which is why the record
 data register and the live-slot counters stay on the free clock.
 
