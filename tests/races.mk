@@ -12,14 +12,14 @@ RACES_TIMEOUT ?= 600
 RACES_PROCESSES ?= 4
 RACES_BENCH := tests/races/bagley_race_bench.v
 RACES_HOSTS := tb/bagley_memory.v tb/bagley_score_host.v tb/bagley_spi_host.v
-RACES_CASES := $(wildcard tests/cases/basic/*.hex tests/cases/races/*/*.hex)
+RACES_CASES := $(wildcard tests/cases/basic/*.hex tests/cases/workload/*.hex tests/cases/records/*.hex tests/cases/races/*/*.hex)
 
 # one run for each test. The rate test on the case of low arc weights, whose frames replace two
 # to three times as often, misses 990 and runs as check-races-low outside continuous integration.
-RACES_RUNS := engine_line score_take record_gap full_rate
+RACES_RUNS := engine_line engine_record score_take record_gap full_rate
 RACES_LOW_RUNS := full_rate_low
 
-# The bad copy is rtl/ with these patches applied in order (patch -p1), which put the four
+# The bad copy is rtl/ with these patches applied in order (patch -p1), which put the five
 # defects back. RACES_BAD_RTL names a folder of whole design files to use instead.
 RACES_BAD_PATCHES ?= $(sort $(wildcard tests/races/defect_*.patch))
 RACES_BAD_RTL ?=

@@ -604,6 +604,161 @@ module bagley_race_bench;
         end
     endtask
 
+    // ENGINE_RESET against the first record write of frame 0
+    // A WLR_POP and a CTRL write whose last SCLK edges fall at one clk phase are performed in the
+    // same clk cycle. The last step whose pop is ignored, with WLR_COUNT still 0, is therefore the
+    // step of the first record write. A reset at that step or earlier discards the record and must
+    // leave IRQ_STATUS.record_written clear; after a later one the bit stays set.
+    real       record_offset = 0.0;
+    integer    record_step = 0;
+
+    task automatic record_trial(input integer kind, input integer step, output reg outcome);
+        reg [31:0] status;
+        reg [31:0] value;
+        reg [31:0] count;
+        reg        seen;
+        real       moment;
+        real       last_edge;
+        integer    irq_before;
+        integer    failed;
+        string     write_name;
+        failed = failures;
+        outcome = 1'b0;
+        write_name = kind == 1 ? "pop" : "reset";
+        where = kind == 0 ? "engine_record calibration"
+                          : $sformatf("engine_record %s step %0d", write_name, step);
+
+        // idle ENGINE_RESET with RUN 0: empty cache, frame 0 in one bank
+        reg_write(CTRL, 32'h2);
+        wait_status_clear(32'h2, RESET_BOUND, "ENGINE_RESET before the trial", status);
+        reg_write(IRQ_ENABLE, kind == 0 ? 32'h2 : 32'h1);
+        reg_write(IRQ_STATUS, 32'hF);
+        record_index = 0;
+        send_frame(0);
+        wait_score_idle();
+        reg_read(STATUS, status);
+        if ((status & 32'h1FF) != 32'h110 && (status & 32'h1FF) != 32'h140)
+            fail($sformatf("STATUS %h with one bank full", status));
+
+        irq_before = irq_rises;
+        aligned_write(CTRL, 32'h1, run_edge);
+        if (kind == 0) begin
+            wait_irq(irq_before, FRAME_BOUND, seen);
+            if (!seen) begin
+                fail("frame 0 raised no record_written interrupt");
+                stop_run();
+            end
+            record_offset = irq_time - run_edge;
+            $display("%s: IRQ of the first record %0.1f ns after the RUN edge", where, record_offset);
+            reg_write(IRQ_ENABLE, 32'h1);
+            wait_frame_count(1, FRAME_BOUND, seen);
+            if (!seen)
+                fail("frame 0 did not end");
+            reg_write(IRQ_STATUS, 32'hF);
+            compare_frame(0);
+            drain_records(0);
+            stop_on_failure();
+            return;
+        end
+
+        staged_address = kind == 1 ? WLR_POP : CTRL;
+        staged_data = kind == 1 ? 32'h0 : 32'h3;
+        -> staged_go;
+        wait (u_spi.staged);
+        moment = clk_phase(run_edge + record_offset + step * PERIOD);
+        if ($realtime > moment || irq_rises != irq_before) begin
+            fail("the write is not staged before the first record");
+            stop_run();
+        end
+        wait_until(moment);
+        release_staged(last_edge);
+
+        // a pop drains the first record unless it met its write
+        if (kind == 1) begin
+            wait_frame_count(1, FRAME_BOUND, seen);
+            if (!seen)
+                fail("frame 0 did not end");
+            reg_read(WLR_COUNT, count);
+            count = count & 32'h7FF;
+            outcome = count == records_through(0) - 1;
+            if (!outcome && count != records_through(0))
+                fail($sformatf("WLR_COUNT %0d after frame 0, not %0d or one fewer", count,
+                               records_through(0)));
+            if (outcome)
+                $display("%s: the pop drained the first record", where);
+            else
+                $display("%s: the pop was ignored", where);
+        end
+
+        // the held bank is released and no frame follows, so no record is written after the reset
+        if (kind == 2) begin
+            wait_status_clear(32'h2, RESET_BOUND, "STATUS.engine_reset after the write", status);
+            reg_read(IRQ_STATUS, value);
+            reg_read(WLR_COUNT, count);
+            reg_read(STATUS, status);
+            check("WLR_COUNT after the reset", 32'd0, count & 32'h7FF);
+            check("STATUS after the reset", 32'h100, status & 32'h1FF);
+            outcome = value[1];
+            $display("%s: IRQ_STATUS %h after the reset", where, value);
+            if (outcome && step <= record_step)
+                fail($sformatf("IRQ_STATUS.record_written set by a record the reset discarded (the pop is ignored up to step %0d)",
+                               record_step));
+            else if (!outcome && step > record_step)
+                fail($sformatf("IRQ_STATUS.record_written clear though the first record was written before the reset (step %0d)",
+                               record_step));
+        end
+        if (failures != failed)
+            fresh_start();
+    endtask
+
+    task automatic test_engine_record();
+        integer step;
+        integer ignored;
+        integer drained;
+        integer set_trials;
+        reg     outcome;
+        reg     drained_before;
+        load_case("records");
+        configure();
+        record_trial(0, 0, outcome);
+
+        // the write lands a few clk cycles after its last edge and the IRQ follows the record
+        // write by a few more
+        ignored = 0;
+        drained = 0;
+        record_step = -100;
+        drained_before = 1'b0;
+        for (step = -16; step <= 2; step = step + 1) begin
+            record_trial(1, step, outcome);
+            if (outcome)
+                drained = drained + 1;
+            else begin
+                ignored = ignored + 1;
+                record_step = step;
+                if (drained_before) begin
+                    where = "engine_record pop";
+                    fail($sformatf("the pop at step %0d is ignored after one that drained", step));
+                end
+            end
+            drained_before = outcome;
+        end
+        where = "engine_record pop";
+        $display("engine_record: pop ignored in %0d trials, up to step %0d, and drained in %0d",
+                 ignored, record_step, drained);
+        if (ignored == 0 || drained == 0)
+            fail("the pop sweep did not cross the first record write");
+        stop_on_failure();
+
+        set_trials = 0;
+        for (step = record_step - 4; step <= record_step + 4; step = step + 1) begin
+            record_trial(2, step, outcome);
+            if (outcome)
+                set_trials = set_trials + 1;
+        end
+        where = "engine_record reset";
+        $display("engine_record: record_written set in %0d of 9 reset trials", set_trials);
+    endtask
+
     // SCORE_RESET across the take of a bank
     integer    take_count [0:1];
     integer    empty_count [0:1];
@@ -883,6 +1038,7 @@ module bagley_race_bench;
 
         case (test_name)
             "engine_line":   test_engine_line();
+            "engine_record": test_engine_record();
             "score_take":    test_score_take();
             "record_gap":    test_record_gap();
             "full_rate":     test_full_rate("races/full_rate");
