@@ -448,6 +448,39 @@ standard-cell area. Each run has its record beside this table.
      - 51,653
      - 1.125
      - release_1_2.rst, signoff_run22.txt
+   * - 23
+     - working build of the RTL of 7c228c6 and the flow of 02b6d7a, release 1.3
+     - whole sign-off, ``--record``
+     - +0.919
+     - 0
+     - +0.099
+     - 0
+     - 0 markers
+     - 55,880
+     - 1.170
+     - release_1_3.rst, signoff_run23.txt
+   * - 24
+     - clean clone of 0d2cd34, release 1.3, ``make signoff``
+     - whole sign-off and own checks
+     - +0.919
+     - 0
+     - +0.099
+     - 0
+     - 0 markers
+     - 55,880
+     - 1.170
+     - release_1_3.rst, signoff_run24.txt (14)
+   * - 24c
+     - clean clones of 0d2cd34 and 90c14b1, ``.ci/run``
+     - ``make ci``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst (15)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -477,6 +510,10 @@ held it before its summary lines were copied, so there is no file of them.
 (13) All passed but crossings (the SCAN_OUT entry of release 1.1 matched nothing; 11 of 11 in run
 21c once it moved) and goals (ERROR: the bench and frozen figures are not measured with
 ``--only``); power 24.315 mW, IR drop 0.961 %.
+(14) SIGNOFF OPEN with 28 checks passed and the mutant bar open (25 of 30); the lock check was not
+applicable, since the clone had no locked files beside it. Own checks 33 passed, 1 failed
+(``check-races-low``, a listed miss).
+(15) 27 passed, 0 failed on each, in 28 and 33 minutes.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
@@ -486,6 +523,9 @@ held it before its summary lines were copied, so there is no file of them.
 ``release_1_1_reports.txt`` holds excerpts of run 17's power and timing reports, written by
 ``flow/signoff_excerpts.py``. ``signoff.csv`` holds the figures recorded in run 16; later runs are
 held to it, and the rows of ``bagley-eco``, the configuration of release 1.2's change, in run 22.
-``signoff_timing.txt`` holds the summary lines of run 5. ``bagley_layout.png`` is the
-final layout of the change of release 1.2 on the working build of run 22 (``make
-runs/bagley_layout.png``); at this size it looks the same as release 1.1's.
+``signoff_timing.txt`` holds the summary lines of run 5. ``signoff_run22.txt`` to
+``signoff_run24.txt`` hold the summary lines of those runs, and ``release_1_3_reports.txt`` the
+excerpts of run 23's power and timing reports. Run 23 renewed the rows of ``bagley`` in
+``signoff.csv`` for release 1.3. ``bagley_layout.png`` is the final layout of release 1.3 on the
+working build of run 23 (``make runs/bagley_layout.png``), whose DEF run 24 repeated byte for
+byte.
