@@ -262,7 +262,9 @@ Not done
 ========
 
 - The all-hit rate in frames with two to three times the filed case's replacements is 955 to 968
-  arcs per 1,000, under 990 (``make check-races-low``).
+  arcs per 1,000, under 990 (``make check-races-low``). The only measured all-hit frame with a
+  victim move (frame 5 of that case, one move) is among them, so the rate in frames with moves is
+  not shown to reach 990.
 - The mutant bar: 25 of 30 with the extra runs, 24 by the design's own bench, which binds at a
   release; the bar is 26. It stands in ``tb/pending`` as a 'tool:' row.
 - ``make check-antenna`` has not run on release 1.3's GDS. The placement puts the 13 pad diodes as
