@@ -1043,6 +1043,7 @@ module bagley_race_bench;
             "record_gap":    test_record_gap();
             "full_rate":     test_full_rate("races/full_rate");
             "full_rate_low": test_full_rate("races/full_rate_low");
+            "full_rate_moved": test_full_rate("races/full_rate_moved");
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
 

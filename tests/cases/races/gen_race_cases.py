@@ -18,13 +18,14 @@ with ``python3 tests/cases/races/gen_race_cases.py --out tests/cases/races`` and
 ``--check tests/cases/races``, with DIST_ENTRIES = 16. The files of each case are those of the
 other cases (tests/cases/README.rst).
 
-============== ===========================================================================
-Case           Purpose
-============== ===========================================================================
-record_gap     a WLR_POP whose next pending record lies past 700 live slots
-full_rate      all-hit frames with a full next bank and replacements, at one hash set
-full_rate_low  the same with arc weights up to 100, two to three times the replacements
-============== ===========================================================================
+=============== ===========================================================================
+Case            Purpose
+=============== ===========================================================================
+record_gap      a WLR_POP whose next pending record lies past 700 live slots
+full_rate       all-hit frames with a full next bank and replacements, at one hash set
+full_rate_low   the same with arc weights up to 100, two to three times the replacements
+full_rate_moved the same with arc weights up to 100 at two hash sets, with victim moves
+=============== ===========================================================================
 
 record_gap. Frame 0 writes records into slots 0 to 899, one for each arc of the start node, and
 the host drains them at the frame end. In frame 1 the tokens of slots 100 to 799 pass on through
@@ -32,9 +33,11 @@ an arc without a word, so those slots stay live in frame 2, and the others leave
 frame 2 a single token writes 324 records, into slots 900 to 1023, 0 to 99 and, past the live
 slots, 800 to 899.
 
-full_rate and full_rate_low. Thirty nodes of eight arcs share one hash set, so most successors
-are filed without an entry and the next bank is full from frame 3 on. From frame 4 every access
-hits and each frame expands 16,384 arcs, with replacements and drops against the victim.
+full_rate, full_rate_low and full_rate_moved. Thirty nodes of eight arcs share one hash set (two
+in full_rate_moved), so most successors are filed without an entry and the next bank is full from
+frame 3 on. From frame 4 every access hits and each frame expands 16,384 arcs, with replacements
+and drops against the victim. In full_rate_moved, merges into the tokens that hold the entries of
+the two sets move victims in two of the three measured frames.
 """
 
 DIST_ENTRIES = 16
@@ -92,10 +95,9 @@ def goals_record_gap(case):
         raise CaseError("the live slots after frame 1 are not 100 to 799")
 
 
-def build_full_rate(name, weight_limit, seed):
+def build_full_rate(name, weight_limit, seed, hash_sets=(0x155,)):
     stream = Stream("races", seed)
     image = Image()
-    hash_set = 0x155
     arcs = Cursor(0x40000)
 
     # node words and arc lists on distinct cache lines, so that nothing is evicted once loaded
@@ -103,8 +105,9 @@ def build_full_rate(name, weight_limit, seed):
     nodes = []
     tag = 1
     while len(nodes) < 30:
-        node = (tag << 10) | (tag ^ hash_set)
-        if (node >> 2) % 512 not in {line % 512 for line in lines}:
+        hash_set = hash_sets[len(nodes) % len(hash_sets)]
+        node = (tag << 10) | ((tag ^ hash_set) & 0x3ff)
+        if hash_set_of(node) == hash_set and (node >> 2) % 512 not in {line % 512 for line in lines}:
             nodes.append(node)
             lines.add(node >> 2)
         tag += 1
@@ -114,13 +117,13 @@ def build_full_rate(name, weight_limit, seed):
     frames = [uniform_scores(stream, 0, 2000) for _ in range(7)]
     goals = goals_full_rate if weight_limit > 100 else goals_full_rate_moved
     return Case(name, image, nodes[0], beam_register(16, 4, DIST_ENTRIES - 1), 1, 0, frames, goals,
-                layout=(hash_set, nodes))
+                layout=(hash_sets, nodes))
 
 
 def goals_full_rate(case):
-    hash_set, nodes = case.layout
-    if any(hash_set_of(node) != hash_set for node in nodes):
-        raise CaseError("a node outside the shared hash set")
+    hash_sets, nodes = case.layout
+    if any(hash_set_of(node) not in hash_sets for node in nodes):
+        raise CaseError("a node outside the shared hash sets")
     for frame in range(4, len(case.results)):
         result = case.results[frame]
         counters = result.counters
@@ -143,6 +146,7 @@ BUILDERS = {
     "record_gap": build_record_gap,
     "full_rate": lambda: build_full_rate("full_rate", 4000, "full_rate_4"),
     "full_rate_low": lambda: build_full_rate("full_rate_low", 100, "full_rate_3"),
+    "full_rate_moved": lambda: build_full_rate("full_rate_moved", 100, "s2", (0x155, 0x112)),
 }
 
 
