@@ -55,7 +55,7 @@ ci:
 
 # the project's own checks of the finished layout, each beside the case that it must fail
 OWN_CHECKS = check-sources check-sources-moved check-clock check-clock-tight clock-report check-scan check-scan-cut check-scan-low check-scan-low-bypass \
-    check-reset check-reset-bad check-gate check-gate-bad check-gates check-gates-bad check-ring check-ring-bad check-survivors check-survivors-bad check-walk check-walk-bad check-restart check-restart-bad check-restart-long check-restart-long-bad check-races check-races-bad check-em check-em-bad check-layout check-layout-bad handoff
+    check-reset check-reset-bad check-gate check-gate-bad check-gates check-gates-bad check-ring check-ring-bad check-survivors check-survivors-bad check-walk check-walk-bad check-restart check-restart-bad check-restart-long check-restart-long-bad check-races check-races-bad check-races-low check-em check-em-bad check-layout check-layout-bad handoff
 
 # the whole level from a clean checkout to GDS, then the sign-off and the project's own checks
 signoff: final gds

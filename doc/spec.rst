@@ -215,8 +215,8 @@ Units and memories
        push, replacement), bin tables and victim maintenance.
    * - ``token_store``
      - clk
-     - Four token macros with the bank role multiplexers, the read port for
-       ``token_reader``, and the next bank's write port and read port.
+     - Four token macros with the bank role multiplexers and the read port for
+       ``token_reader``.
    * - ``wlr_unit``
      - clk
      - Record macro, allocation, liveness and pending bits, the union-live
@@ -264,11 +264,8 @@ captured in a flop directly after the macro with no logic between.
      - 1
      - ``u_wlr_unit/u_records``
 
-A token bank holds 2,048 tokens in two macros: bit 0 of the token index selects
-the macro and bits 10:1 its row, so tokens filed one after another alternate
-between the two. In each frame one bank is the current bank, which is read, and
-the other is the next bank, which is written. The next bank has a write port and
-a read port, which serve the bank's two macros in the same cycle.
+A token bank holds 2,048 tokens in two macros. In each frame one bank is the
+current bank, which is read, and the other is the next bank, which is written.
 The roles change at every frame end. The score banks alternate in the same way
 between the host and the engine.
 
@@ -305,9 +302,8 @@ registers and in the logic around it:
   the readout's search over the whole ring among it (about 1,900 cells),
 * both bin tables, the next and the current one, each with an 11-bit head and a
   12-bit count for each of the 32 bins (1,472 registers),
-* the victim queue of twelve tokens in victim order and its read-ahead (about
-  8,000 cells: the step from three tokens to twelve, with the next bank's read
-  port, added 6,023 cells in synthesis),
+* the victim queue of three tokens in victim order and its read-ahead (about
+  2,000 cells),
 * the frame counters, nine counting and nine latched at the swap, and the arc
   counters, 32 bits each.
 
@@ -385,14 +381,12 @@ of the two ways by forwarding registers during the two cycles before its
 decision, so the back end produces exactly the results of the sequential rules
 in section Search rules.
 
-While the next bank is full, ``insert_unit`` holds the victim and the next
-eleven tokens in victim order (along the worst bin's list, then the heads of the
-bins below it). A token filed by a push, a replacement or a move enters that
-queue at its place in victim order, a merge updates a held token's cost and bin,
-and the queue is refilled through the next bank's read port, one read every other
-cycle at most, since the index of the next token in a list is known only when
-the read before it returns. A read goes to the macro that the back end's write
-does not use in that cycle. The back end stops in order for one cycle for each victim move,
+While the next bank is full, ``insert_unit`` holds the victim and the next two
+tokens in victim order (along the worst bin's list, then the heads of the bins
+below it). A token filed by a push, a replacement or a move enters that queue at
+its place in victim order, a merge updates a held token's cost and bin, and the
+queue is refilled by reads of the next bank in cycles in which the back end does
+not write it. The back end stops in order for one cycle for each victim move,
 when a full-bank miss finds no victim held (at most three cycles, when
 replacements outrun the reads ahead), and when a record allocation waits for the
 host to drain a slot. A successor that is not

@@ -214,12 +214,11 @@ module bagley_core #(
     wire        beam_pass;
     wire        current_bank;
     wire        next_token_enable;
+    wire        next_token_write;
     wire [10:0] next_token_address;
     wire [63:0] next_token_write_data;
     wire [63:0] next_token_write_mask;
     wire [63:0] next_token_read_data;
-    wire        token_fetch_enable;
-    wire [10:0] token_fetch_address;
 
     // word-link records
     wire        slot_ready;
@@ -622,12 +621,11 @@ module bagley_core #(
         .beam_pass             (beam_pass),
         .current_bank          (current_bank),
         .next_token_enable     (next_token_enable),
+        .next_token_write      (next_token_write),
         .next_token_address    (next_token_address),
         .next_token_write_data (next_token_write_data),
         .next_token_write_mask (next_token_write_mask),
         .next_token_read_data  (next_token_read_data),
-        .fetch_enable          (token_fetch_enable),
-        .fetch_address         (token_fetch_address),
         .slot_ready            (slot_ready),
         .slot                  (slot),
         .all_live              (all_live),
@@ -667,12 +665,11 @@ module bagley_core #(
         .token_read_index      (token_read_index),
         .token_read_data       (token_read_data),
         .next_token_enable     (next_token_enable),
+        .next_token_write      (next_token_write),
         .next_token_address    (next_token_address),
         .next_token_write_data (next_token_write_data),
         .next_token_write_mask (next_token_write_mask),
-        .next_token_read_data  (next_token_read_data),
-        .fetch_enable          (token_fetch_enable),
-        .fetch_address         (token_fetch_address)
+        .next_token_read_data  (next_token_read_data)
     );
 
     // the host drains records between frames, so this unit keeps the free-running clock

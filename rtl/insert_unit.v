@@ -30,12 +30,11 @@ module insert_unit (
 
     output reg          current_bank,
     output wire         next_token_enable,
+    output wire         next_token_write,
     output wire [10:0]  next_token_address,
     output wire [63:0]  next_token_write_data,
     output wire [63:0]  next_token_write_mask,
     input  wire [63:0]  next_token_read_data,
-    output wire         fetch_enable,
-    output wire [10:0]  fetch_address,
 
     input  wire         slot_ready,
     input  wire [9:0]   slot,
@@ -193,8 +192,7 @@ module insert_unit (
     wire         current_clk;
 
     // victim queue, slot 0 the victim, then the tokens after it in victim order
-    localparam integer ORDER_DEPTH = 12;
-    localparam integer SAME_BITS = $clog2(ORDER_DEPTH + 2);
+    localparam integer ORDER_DEPTH = 3;
 
     reg  [ORDER_DEPTH-1:0]    order_valid;
     reg  [11*ORDER_DEPTH-1:0] order_index;
@@ -250,7 +248,7 @@ module insert_unit (
     wire         known;
     reg  [4:0]   last_bin;
     reg  [10:0]  last_next;
-    reg  [SAME_BITS-1:0] last_same;
+    reg  [3:0]   last_same;
     reg  [5:0]   lower_limit;
     reg  [11:0]  last_count;
     reg          lower_any;
@@ -272,7 +270,6 @@ module insert_unit (
     reg          fetch_fix;
     reg  [15:0]  fetch_fix_cost;
     wire         fetch_start;
-    wire [10:0]  write_address;
     wire         merge_fetched;
 
     // token write
@@ -698,10 +695,10 @@ module insert_unit (
             last_bin = fetch_bin;
             last_next = next_token_read_data[60:50];
         end
-        last_same = {{(SAME_BITS-1){1'b0}}, fetch_wait};
+        last_same = {3'd0, fetch_wait};
         for (q = 0; q < ORDER_DEPTH; q = q + 1) begin
             if (order_valid[q] & (order_bin[5*q +: 5] == last_bin)) begin
-                last_same = last_same + 1'b1;
+                last_same = last_same + 4'd1;
             end
         end
         lower_limit = known ? {1'b0, last_bin} : 6'd32;
@@ -725,14 +722,12 @@ module insert_unit (
         end
     end
 
-    assign last_more = known & (last_count != {{(12-SAME_BITS){1'b0}}, last_same});
+    assign last_more = known & (last_count != {8'd0, last_same});
     assign target_any = last_more | lower_any;
     assign target_index = last_more ? last_next : lower_head;
     assign target_bin = last_more ? last_bin : lower_bin;
     assign room = fetch_wait ? !order_valid[ORDER_DEPTH-2] : !order_valid[ORDER_DEPTH-1];
-    // a read goes to the macro that the write port leaves free (bit 0 of the index selects it)
-    assign fetch_start = full & room & target_any & !fetch_issue & !table_clear
-                       & (!(token_write | move) | (target_index[0] != write_address[0]));
+    assign fetch_start = full & room & target_any & !fetch_issue & !token_write & !move & !table_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -888,11 +883,9 @@ module insert_unit (
     assign token_address = do_merge ? entry_index : insert_index;
     assign token_data = {insert1, insert0 | insert1, wout_valid, token_next, wout, stage_cost, stage_dest};
 
-    assign write_address = token_write ? token_address : victim_index;
-    assign next_token_enable = token_write | move;
-    assign next_token_address = write_address;
-    assign fetch_enable = fetch_start;
-    assign fetch_address = target_index;
+    assign next_token_enable = token_write | move | fetch_start;
+    assign next_token_write = token_write | move;
+    assign next_token_address = token_write ? token_address : (move ? victim_index : target_index);
     assign next_token_write_data = move ? {3'd0, move_bin_head, 50'd0} : token_data;
     assign next_token_write_mask = move ? NEXT_MASK : (do_merge ? MERGE_MASK : {64{1'b1}});
 

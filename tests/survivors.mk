@@ -17,17 +17,17 @@ SURVIVORS_TRACE := tests/survivors/wlr_state_trace.v tests/survivors/threshold_s
 SURVIVORS_RUNS := $(BENCH_RUNS) ring_wrap
 SURVIVORS_ARGS_ring_wrap := +case=ring_wrap +record_sample=4
 
-# mutants, numbered as in the sign-off's draw on the RTL of release 1.4: the unit that each one
-# changes, the lines of it that change and the edit of each line, in the same order and separated by |
-SURVIVORS_MUTANTS := 27 13 19
-SURVIVORS_UNIT_27 := rtl/wlr_unit.v
-SURVIVORS_LINES_27 := assign update_bit = {1023'd0, update_valid} << update_slot;
-SURVIVORS_EDITS_27 := s/update_valid}/1'b1}/
-# Mutant 13 inverts bit 3 of the multiplexer after the frame start's branch, which holds the
+# mutants: the unit that each one changes, the lines of it that change and the edit of each line,
+# in the same order and separated by |
+SURVIVORS_MUTANTS := 28 12 19
+SURVIVORS_UNIT_28 := rtl/wlr_unit.v
+SURVIVORS_LINES_28 := assign update_bit = {1023'd0, update_valid} << update_slot;
+SURVIVORS_EDITS_28 := s/update_valid}/1'b1}/
+# Mutant 12 inverts bit 3 of the multiplexer after the frame start's branch, which holds the
 # reload, the decrement and the hold alike: the three lines below give the same next count.
-SURVIVORS_UNIT_13 := rtl/threshold_unit.v
-SURVIVORS_LINES_13 := divide_count <= 5'd16;|end else if (divide_busy) begin|divide_count <= divide_count - 5'd1;
-SURVIVORS_EDITS_13 := s/5'd16;/5'd16 ^ 5'd8;/|s/if (divide_busy) begin/if (!divide_busy) begin divide_count <= divide_count ^ 5'd8; end else begin/|s/divide_count - 5'd1;/(divide_count - 5'd1) ^ 5'd8;/
+SURVIVORS_UNIT_12 := rtl/threshold_unit.v
+SURVIVORS_LINES_12 := divide_count <= 5'd16;|end else if (divide_busy) begin|divide_count <= divide_count - 5'd1;
+SURVIVORS_EDITS_12 := s/5'd16;/5'd16 ^ 5'd8;/|s/if (divide_busy) begin/if (!divide_busy) begin divide_count <= divide_count ^ 5'd8; end else begin/|s/divide_count - 5'd1;/(divide_count - 5'd1) ^ 5'd8;/
 # Mutant 19 drops the guard of the release against a release in the cycle before. A release
 # clears release_pending, and the branches that set it again exclude the release in that cycle.
 SURVIVORS_UNIT_19 := rtl/engine_ctrl.v
@@ -43,7 +43,7 @@ SURVIVORS_BAD_RUNS_bad_divider := full_bank
 SURVIVORS_BAD_RUNS_bad_release := reset_engine
 SURVIVORS_BAD_RUNS := $(sort $(foreach bad,$(SURVIVORS_BAD),$(SURVIVORS_BAD_RUNS_$(bad))))
 SURVIVORS_UNIT_bad := rtl/wlr_unit.v
-SURVIVORS_LINES_bad := $(SURVIVORS_LINES_27)
+SURVIVORS_LINES_bad := $(SURVIVORS_LINES_28)
 SURVIVORS_EDITS_bad := s/update_valid}/1'b0}/
 SURVIVORS_UNIT_bad_divider := rtl/threshold_unit.v
 SURVIVORS_LINES_bad_divider := divide_count <= 5'd16;

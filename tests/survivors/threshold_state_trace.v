@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // every register of the beam threshold unit but the divider's step count, one line a cycle of
-// the unit's clock; the step count is left out because mutant 13 runs it in another order
+// the unit's clock; the step count is left out because mutant 12 runs it in another order
 module threshold_state_trace #(
     parameter integer ENTRIES = 16
 ) (
