@@ -481,6 +481,39 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - release_1_3.rst (15)
+   * - 25m
+     - working tree at d2bdedf (release 1.3's RTL), version 1.6d of the sign-off
+     - ``--only mutants``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rate_attempts.rst (16)
+   * - 25
+     - working build of b975cb6, the read-ahead attempt (reverted in b26ecc6)
+     - whole sign-off, ``--record`` (figures not kept)
+     - +0.938
+     - 0
+     - +0.107
+     - 0
+     - 0 markers
+     - 61,903
+     - 1.262
+     - rate_attempts.rst, signoff_run25.txt (17)
+   * - 25c
+     - clean clone of 57b2023 (the attempt and its documents), ``.ci/run``
+     - ``make ci``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rate_attempts.rst (18)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -514,6 +547,11 @@ held it before its summary lines were copied, so there is no file of them.
 applicable, since the clone had no locked files beside it. Own checks 33 passed, 1 failed
 (``check-races-low``, a listed miss).
 (15) 27 passed, 0 failed on each, in 28 and 33 minutes.
+(16) 25 of 30 over all modules (3 others proved equivalent) and 17 of 20 in control logic, with the
+same five survivors; the proof commands still run under a limit of 20 s of CPU time.
+(17) SIGNOFF OPEN with 28 checks passed and the mutant bar open; ``make check-layout`` on the same
+layout failed on utilization (53.85 %, 52 plus or minus 1 asked).
+(18) 26 passed, 1 failed: ``check-floorplan``, on utilization at placement (53.32 %).
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
@@ -528,4 +566,5 @@ held to it, and the rows of ``bagley-eco``, the configuration of release 1.2's c
 excerpts of run 23's power and timing reports. Run 23 renewed the rows of ``bagley`` in
 ``signoff.csv`` for release 1.3. ``bagley_layout.png`` is the final layout of release 1.3 on the
 working build of run 23 (``make runs/bagley_layout.png``), whose DEF run 24 repeated byte for
-byte.
+byte. ``signoff_run25.txt`` holds the summary lines of run 25, the reverted attempt of the record
+*The all-hit rate with a full bank: attempts after release 1.3* (``rate_attempts.rst``).
