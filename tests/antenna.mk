@@ -27,13 +27,13 @@ $(ANTENNA_DIR)/strict.drc: $(KIT_DECKS)/antenna.drc
 
 # $(call antenna_run,name,gds): the deck on a GDS, its report and log in build/antenna
 antenna_run = $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(2) -rd topcell=bagley_chip \
-	-rd report=$(ANTENNA_DIR)/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(1).log 2>&1; \
+	-rd report=$(abspath $(ANTENNA_DIR))/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(1).log 2>&1; \
 	echo $$? > $(ANTENNA_DIR)/$(1).status
 
 # The final GDS must show no marker. Its failing case, run beside it, is a copy without any of the
-# 22 antenna diodes (the router's 9 and the 13 in front of the output pads), which must show at
+# antenna diodes (the router's, 8 in release 1.3, and the 13 in front of the output pads), which must show at
 # least one. A third copy, without the 13 pad diodes alone, is run beside them and its markers are
-# reported, not judged: it shows what those diodes add. About two hours.
+# reported, not judged: it shows what those diodes add. About an hour (51 minutes on release 1.3).
 ANTENNA_RUNS := final no_diodes no_pad_diodes
 
 check-antenna: $(ANTENNA_DIR)/strict.drc $(FINAL)/bagley_chip.gds $(FINAL)/bagley_chip.def
