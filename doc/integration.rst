@@ -517,8 +517,9 @@ What the sign-off did not judge
        sees those pins. The flow therefore places an ``sg13g2_antennanp`` diode beside the data
        input of each output pad and beside the enable input of the MISO pad, 13 diodes in all.
        The sign-off does not judge these pins. ``make check-antenna`` reads them from the GDS with
-       a strict copy of the kit's antenna deck: on the layout of runs 18 and 19 it found no
-       marker, with the 13 diodes and without them (run 19a). It is not part of ``make signoff``.
+       a strict copy of the kit's antenna deck: on the layout of release 1.3 it found no marker,
+       with the 13 diodes and without them, and 36 without all 21 antenna diodes (run 26a). It is
+       not part of ``make signoff``.
    * - Extra DRC rules
      - The kit's extra rules were not run. The sign-off leaves them out of a design of over
        10,000 cells, at a release too, unless the configuration asks for them, and it does not.

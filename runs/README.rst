@@ -514,6 +514,39 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - rate_attempts.rst (18)
+   * - 26
+     - working tree at b26ecc6 (release 1.3's RTL and flow), ``make final gds``
+     - GDS
+     - +0.881
+     - 0
+     - +0.056
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - rate_attempts.rst (19)
+   * - 26a
+     - run 26's GDS, ``make check-antenna``
+     - antenna, strict deck
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rate_attempts.rst (20)
+   * - 26c
+     - clean clone of ea99db6, ``.ci/run``
+     - ``make ci``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rate_attempts.rst (21)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -552,6 +585,11 @@ same five survivors; the proof commands still run under a limit of 20 s of CPU t
 (17) SIGNOFF OPEN with 28 checks passed and the mutant bar open; ``make check-layout`` on the same
 layout failed on utilization (53.85 %, 52 plus or minus 1 asked).
 (18) 26 passed, 1 failed: ``check-floorplan``, on utilization at placement (53.32 %).
+(19) The layout tool's own figures after routing; the DEF equals runs 23 and 24 byte for byte.
+(20) 0 markers on the final GDS, 0 without the 13 pad diodes, 36 without all 21 antenna diodes, in
+51 minutes. A first try stopped as each deck wrote its report to a path taken from the GDS's
+folder, and the check failed on the missing reports; the report path is now absolute.
+(21) 27 passed, 0 failed, in 26 minutes.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,

@@ -152,3 +152,25 @@ version 1.6d of the sign-off (13 minutes): 25 of 30 caught over all modules with
 equivalent, 17 of 20 in control logic, and the same five survivors (28, 12, 19, 11 and 9). The proof
 commands of the survivors still run under ``prlimit --cpu=20``, so the item stays in ``tb/pending``
 as a 'tool:' row.
+
+
+Release 1.3 rebuilt, and its antenna check
+==========================================
+
+After the revert, ``make final gds`` (run 26, 18 minutes) rebuilt release 1.3's layout from the
+working tree of b26ecc6: its DEF equals that of runs 23 and 24 byte for byte. ``make
+check-antenna`` then ran on its GDS (run 26a, 51 minutes) for the first time on release 1.3:
+
+::
+
+    final: antenna markers 0
+    no_diodes: antenna markers 36
+    no_pad_diodes: antenna markers 0
+    check-antenna: without the pad diodes alone, 0 markers (reported, not judged)
+    check-antenna: final GDS clean, the copy without the antenna diodes 36 markers, as it must
+
+The copy without diodes lacks all 21 of them (8 placed by the router, 13 in front of the output
+pads). A first try failed: the deck took its relative report path from the GDS's folder, which
+``build/`` reaches through a link, and could not write it, so the check found no report and failed
+as it must; ``tests/antenna.mk`` now passes an absolute path. ``.ci/run`` on a clean clone of
+ea99db6 (run 26c) gave 27 passed, 0 failed in 26 minutes.
