@@ -4,7 +4,7 @@ The all-hit rate with a full bank: attempts after release 1.3
 
 Release 1.3 holds the all-hit rate with a full next bank at the filed case's density (999 to
 1,000 arcs per 1,000 cycles, ``make check-races``), but with arc weights up to 100, which replace
-two to three times as often, it reaches only 952 to 968, under the 990 that the specification
+two to three times as often, it reaches only 952 to 988, under the 990 that the specification
 asks (``make check-races-low``). This record gives the cause, the attempts that were measured, the
 one that was laid out and signed off as a working build (run 25), why it was reverted, and what
 limits the rate. The design stays at release 1.3's RTL.
