@@ -547,6 +547,17 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - rate_attempts.rst (21)
+   * - 27
+     - working tree of release 1.3's RTL (b757d0d with the probe), ``runs/rate_probe.py``
+     - all-hit rate over 768 arrangements of full_rate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rate_attempts.rst, rate_probe_run27.txt (22)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -590,6 +601,8 @@ layout failed on utilization (53.85 %, 52 plus or minus 1 asked).
 51 minutes. A first try stopped as each deck wrote its report to a path taken from the GDS's
 folder, and the check failed on the missing reports; the report path is now absolute.
 (21) 27 passed, 0 failed, in 26 minutes.
+(22) Steady all-hit frames with a full next bank 932 to 1,000 arcs per 1,000 cycles, the frame in
+which the next bank first fills 881 to 996; not a check, and run by hand.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
@@ -606,3 +619,5 @@ excerpts of run 23's power and timing reports. Run 23 renewed the rows of ``bagl
 working build of run 23 (``make runs/bagley_layout.png``), whose DEF run 24 repeated byte for
 byte. ``signoff_run25.txt`` holds the summary lines of run 25, the reverted attempt of the record
 *The all-hit rate with a full bank: attempts after release 1.3* (``rate_attempts.rst``).
+``rate_probe.py`` is the probe of run 27 in the same record, and ``rate_probe_run27.txt`` an
+excerpt of its output.

@@ -2,12 +2,14 @@
 The all-hit rate with a full bank: attempts after release 1.3
 =============================================================
 
-Release 1.3 holds the all-hit rate with a full next bank at the filed case's density (999 to
-1,000 arcs per 1,000 cycles, ``make check-races``), but with arc weights up to 100, which replace
-two to three times as often, it reaches only 952 to 988, under the 990 that the specification
-asks (``make check-races-low``). This record gives the cause, the attempts that were measured, the
-one that was laid out and signed off as a working build (run 25), why it was reverted, and what
-limits the rate. The design stays at release 1.3's RTL.
+Release 1.3 holds the all-hit rate with a full next bank at 999 to 1,000 arcs per 1,000 cycles on
+the one arrangement of the race case full_rate (``make check-races``), but with arc weights up to
+100, which replace two to three times as often, it reaches only 952 to 988 on full_rate_low and
+full_rate_moved, under the 990 that the specification asks (``make check-races-low``). This record
+gives the cause, the attempts that were measured, the one that was laid out and signed off as a
+working build (run 25), why it was reverted, and what limits the rate. The design stays at release
+1.3's RTL. Run 27, in the last section, measures the rate over 768 arrangements of full_rate: it
+is below 990 in many more frames than these cases show.
 
 
 Cause
@@ -174,3 +176,89 @@ pads). A first try failed: the deck took its relative report path from the GDS's
 ``build/`` reaches through a link, and could not write it, so the check found no report and failed
 as it must; ``tests/antenna.mk`` now passes an absolute path. ``.ci/run`` on a clean clone of
 ea99db6 (run 26c) gave 27 passed, 0 failed in 26 minutes.
+
+
+The rate over arrangements
+==========================
+
+The race cases give the rate on three arrangements, each picked so that every all-hit frame
+replaces over 500 tokens. Run 27 measures it on 768: ``runs/rate_probe.py`` draws the race case
+full_rate anew from a stream of its own for each arrangement (thirty nodes of eight arcs at one
+hash set, BEAM SHIFT 16, DECAY_SHIFT 4 and THRESHOLD_INIT N - 1, scores uniform from 0 to 2,000,
+memory latency of one cycle, seven frames, DIST_ENTRIES 16), 256 each with arc weights uniform up
+to 100 (A), up to 4,000 or up to 100 for each arc with a chance of one half (B), and up to 4,000
+as in full_rate (C). The reference model gives each frame and its predicted cache misses, and the
+race bench's full-rate test, on release 1.3's RTL as it stands since b26ecc6, checks every frame
+against the model and prints ARC_SUM, ARC_CYCLES and the counters of each frame from the first
+all-hit frame that ends with a full bank. The probe ignores the bench's own verdict on the rate
+and stops on any other failure; it is not a check and is run by hand:
+
+::
+
+    make build/races/Vbagley_race_bench
+    python3 runs/rate_probe.py --bench build/races/Vbagley_race_bench --out build/rate_probe27 \
+        --weights A B C --arrangements 256 --jobs 12
+
+It took 10 minutes. Every frame it printed was all-hit (2,305 frames). ``rate_probe_run27.txt``
+holds its summary lines and every frame of the second kind below. A run with a bench that ends
+without a verdict stops the probe with an error, as it must.
+
+Steady frames expand a full bank into a full bank (16,384 arcs). The rate falls with the
+replacements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 14 14
+
+   * - REPLACED in the frame
+     - Frames
+     - Arcs per 1,000 cycles
+     - Mean
+     - Below 990
+   * - 0 to 499
+     - 944
+     - 984 to 1,000
+     - 997.5
+     - 22
+   * - 500 to 999
+     - 689
+     - 971 to 1,000
+     - 992.3
+     - 218
+   * - 1,000 to 1,499
+     - 197
+     - 950 to 1,000
+     - 986.6
+     - 109
+   * - 1,500 to 1,999
+     - 94
+     - 937 to 999
+     - 966.2
+     - 87
+   * - 2,000 to 2,499
+     - 148
+     - 939 to 980
+     - 953.1
+     - 148
+   * - 2,500 and more
+     - 211
+     - 932 to 973
+     - 952.4
+     - 211
+
+By weights: A 932 to 1,000, with a frame below 990 in 255 of 256 arrangements; B 969 to 1,000, in
+130; C 976 to 1,000, in 73. The lowest steady frame (A253, frame 5) ran 16,384 arcs in 17,563
+cycles with 3,027 replacements and 2 victim moves.
+
+The second kind is the frame in which the next bank first fills: it expands a bank that was not
+full. Of the 768 arrangements 22 have such a frame all-hit (5 in A, 7 in B, 10 in C). They run
+881 to 996; the 17 in frame 3, which expand only 399 to 474 tokens (3,192 to 3,792 arcs), run 881
+to 954, and the lowest (A181, frame 3) ran 3,776 arcs in 4,283 cycles with 680 replacements and
+766 drops. The probe did not trace the victim queue in these frames. By the design, the queue is
+refilled only in cycles in which the bank's port is free, and it holds no victim when the bank
+first fills, which would explain why such a frame loses more than a steady one at the same
+number of replacements; that is reasoning, not a measurement.
+
+Release 1.3's figures on the race cases (952 to 1,000) therefore do not bound the rate: the README
+gives run 27's ranges. The three attempts above were judged on the race cases only; the probe was
+not run on them.

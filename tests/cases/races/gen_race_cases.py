@@ -95,8 +95,12 @@ def goals_record_gap(case):
         raise CaseError("the live slots after frame 1 are not 100 to 799")
 
 
-def build_full_rate(name, weight_limit, seed, hash_sets=(0x155,)):
+# weight, if given, draws each arc's weight from the stream in place of a uniform draw up to
+# weight_limit, at the same point of the stream
+def build_full_rate(name, weight_limit, seed, hash_sets=(0x155,), weight=None):
     stream = Stream("races", seed)
+    if weight is None:
+        weight = lambda stream: stream.between(0, weight_limit)
     image = Image()
     arcs = Cursor(0x40000)
 
@@ -112,7 +116,7 @@ def build_full_rate(name, weight_limit, seed, hash_sets=(0x155,)):
             lines.add(node >> 2)
         tag += 1
     for node in nodes:
-        out = [(stream.pick(nodes), stream.between(0, weight_limit), stream.below(SCORES_PER_FRAME), 0) for _ in range(8)]
+        out = [(stream.pick(nodes), weight(stream), stream.below(SCORES_PER_FRAME), 0) for _ in range(8)]
         image.add_node(node, arcs.take(8, align=4), out)
     frames = [uniform_scores(stream, 0, 2000) for _ in range(7)]
     goals = goals_full_rate if weight_limit > 100 else goals_full_rate_moved
