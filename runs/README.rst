@@ -547,6 +547,17 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - rate_attempts.rst (21)
+   * - 27m
+     - working tree at efb1dd8 (release 1.3's RTL), version 1.6d of the sign-off
+     - ``--only mutants``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rate_attempts.rst (16)
    * - 27
      - working tree of release 1.3's RTL (b757d0d with the probe), ``runs/rate_probe.py``
      - all-hit rate over 768 arrangements of full_rate

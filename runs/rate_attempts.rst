@@ -155,6 +155,10 @@ equivalent, 17 of 20 in control logic, and the same five survivors (28, 12, 19, 
 commands of the survivors still run under ``prlimit --cpu=20``, so the item stays in ``tb/pending``
 as a 'tool:' row.
 
+Run 27m repeated it on the same RTL and the same version (``--only mutants -j 3``, 35 minutes,
+beside other runs): the same 25 of 30 with 3 proved equivalent, 17 of 20 in control logic and the
+same five survivors, and every proof command still starts with ``prlimit --cpu=20``.
+
 
 Release 1.3 rebuilt, and its antenna check
 ==========================================
