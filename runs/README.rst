@@ -569,6 +569,17 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - rate_attempts.rst, rate_probe_run27.txt (22)
+   * - 27c
+     - clean clone of efb1dd8 (run 27's probe and documents), ``.ci/run``
+     - ``make ci``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - (23)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -614,6 +625,7 @@ folder, and the check failed on the missing reports; the report path is now abso
 (21) 27 passed, 0 failed, in 26 minutes.
 (22) Steady all-hit frames with a full next bank 932 to 1,000 arcs per 1,000 cycles, the frame in
 which the next bank first fills 881 to 996; not a check, and run by hand.
+(23) 27 passed, 0 failed, in 50 minutes, beside run 27m.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
