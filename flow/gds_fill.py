@@ -61,7 +61,11 @@ def square(name, number, size, pitch):
     return fill_cell(name, [(number, box)], pitch, pitch) + (None, 0)
 
 # A stepped pattern needs only its square inside the free area, so its squares come as close to the
-# wires as the margin of the free area allows. Later patterns keep the spacing from its squares.
+# wires as the margin of the free area allows. Later patterns keep the spacing from its squares. Its
+# squares keep their spacing to each other only on one grid, so a stepped pattern takes the tile's
+# corner as its origin: left to choose, the fill step may shift the grid between rows and polygons,
+# which brings squares of one pattern closer than the 0.42 um of the fill rules. A boxed pattern
+# keeps its spacing inside its cell's box and may shift.
 def stepped_square(name, number, size, pitch, space):
     cell, box = fill_cell(name, [(number, db.Box(0, 0, um(size), um(size)))], size, size)
     return cell, box, um(pitch), um(space)
@@ -90,7 +94,7 @@ def fill_tiles(label, free_in, patterns):
             if pitch is None:
                 top.fill_region(free, cell, box, None, left, db.Vector(0, 0), unfilled)
             else:
-                top.fill_region(free, cell, box, db.Vector(pitch, 0), db.Vector(0, pitch), None, left,
+                top.fill_region(free, cell, box, db.Vector(pitch, 0), db.Vector(0, pitch), tile.p1, left,
                                 db.Vector(margin, margin), unfilled)
             counts[index] += top.child_instances() - before
             free = left + unfilled

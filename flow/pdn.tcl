@@ -153,7 +153,21 @@ foreach inst [$block getInsts] {
         set start [expr {$inward > 0 ? [$loop yMin] : [$loop yMax]}]
         set feed [list [expr {$along_start + $low}] $start [expr {$along_start + $high}] [expr {$edge + $inward * $far}]]
         clear_way $net TopMetal2 {*}$feed
-        feed_box $net [$tech findLayer TopMetal2] {*}$feed
+        # The kit asks for a slit in TopMetal2 wider than 30 um (Slt.c), and the pad's bus is wider,
+        # so the feed is drawn as parallel bars of 20 um at most, 5 um apart (TM2.bR for lines wider
+        # than 5 um that run side by side over 50 um), centred on the bus, on the 5 nm grid.
+        lassign $feed x1 y1 x2 y2
+        set grid [expr {round(0.005 * $dbu)}]
+        set gap [expr {round(5.0 * $dbu)}]
+        set widest [expr {round(20.0 * $dbu)}]
+        set span [expr {$x2 - $x1}]
+        set bars [expr {int(ceil(double($span + $gap) / ($widest + $gap)))}]
+        set width [expr {($span - ($bars - 1) * $gap) / $bars / $grid * $grid}]
+        set x [expr {$x1 + ($span - $bars * $width - ($bars - 1) * $gap) / 2 / $grid * $grid}]
+        for {set bar 0} {$bar < $bars} {incr bar} {
+            feed_box $net [$tech findLayer TopMetal2] $x $y1 [expr {$x + $width}] $y2
+            incr x [expr {$width + $gap}]
+        }
         dict incr fed [$inst getName]
         continue
     }
@@ -207,8 +221,8 @@ dict for {pad feeds} $fed {
 }
 puts "pdn: [tcl::mathop::+ {*}[dict values $fed]] feeds from [dict size $fed] supply pads to the core ring"
 
-# Sign-off feeds VDD and VSS at points of their wires 10 um inside each supply pad, on the strap
-# that enters it; the points are printed for the sign-off configuration, which must name the same.
+# Sign-off feeds VDD and VSS at points of their wires 10 um inside each supply pad, on the strap or
+# feed bar that enters it nearest the middle of the pad; the points are printed for the sign-off configuration, which must name the same.
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
         sg13g2_IOPadVdd { set net [$block findNet VDD] }
@@ -240,7 +254,10 @@ foreach inst [$block getInsts] {
                 set y [$box yCenter]
                 set crosses [expr {[$box xMin] <= $x && [$box xMax] >= $x}]
             }
-            if {$crosses && $x > [$pad xMin] && $x < [$pad xMax] && $y > [$pad yMin] && $y < [$pad yMax]} {
+            set off_centre [expr {abs($x - [$pad xCenter]) + abs($y - [$pad yCenter])}]
+            if {$crosses && $x > [$pad xMin] && $x < [$pad xMax] && $y > [$pad yMin] && $y < [$pad yMax]
+                && ($source eq "" || $off_centre < $nearest)} {
+                set nearest $off_centre
                 set source [format "%s %s %.3f %.3f" [$net getName] [[$box getTechLayer] getName] \
                     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
             }

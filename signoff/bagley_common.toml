@@ -105,11 +105,11 @@ plusargs = ["+case=ring_wrap +record_sample=4", "+case=record_pops +record_sampl
 name = ["u_pad_CK_OUT/pad", "u_pad_CMD_*/pad", "u_pad_MISO/pad", "u_pad_IRQ/pad", "u_pad_SCAN_OUT_*/pad"]
 reason = "the board's 10 pF (9.5 pF on MISO) exceeds every output pad's Liberty limit (2.63 pF for the 30 mA pad at the slow corner) and lies within its delay tables"
 
-# supply feeds 10 um inside the VDD and VSS pads, on the straps that enter them, as the grid script
-# prints them (make check-sources compares the two)
+# supply feeds 10 um inside the VDD and VSS pads, on the strap or feed bar that enters each nearest
+# its middle, as the grid script prints them (make check-sources compares the two)
 [power]
-sources.VDD = [["TopMetal2", 2816.0, 3228.0], ["TopMetal2", 884.0, 3228.0], ["TopMetal2", 3228.0, 2032.88], ["TopMetal2", 723.0, 310.0], ["TopMetal2", 2655.0, 310.0], ["TopMetal2", 310.0, 2032.88]]
-sources.VSS = [["TopMetal1", 2652.88, 3228.0], ["TopMetal1", 692.88, 3228.0], ["TopMetal2", 3228.0, 1534.655], ["TopMetal1", 852.88, 310.0], ["TopMetal1", 2812.88, 310.0], ["TopMetal2", 310.0, 1534.655]]
+sources.VDD = [["TopMetal2", 2816.0, 3228.0], ["TopMetal2", 884.0, 3228.0], ["TopMetal2", 3228.0, 1992.88], ["TopMetal2", 723.0, 310.0], ["TopMetal2", 2655.0, 310.0], ["TopMetal2", 310.0, 1992.88]]
+sources.VSS = [["TopMetal1", 2652.88, 3228.0], ["TopMetal1", 732.88, 3228.0], ["TopMetal2", 3228.0, 1534.655], ["TopMetal1", 892.88, 310.0], ["TopMetal1", 2812.88, 310.0], ["TopMetal2", 310.0, 1534.655]]
 
 # resets
 [[crossing]]
@@ -172,8 +172,3 @@ reason = "scan flops and chains are put in after the floorplan, and SCAN_OUT is 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock domain to another, because the trees behind the test clock muxes arrive earlier than the clk tree"
-
-# The kit's extra rules run on one core and take over an hour on this 3.5 mm die, beyond the run's
-# budget, so they are left out as at a release (the level has about 60,000 cells).
-[decks]
-extra_rules = false
