@@ -521,9 +521,10 @@ What the sign-off did not judge
        with the 13 diodes and without them, and 36 without all 21 antenna diodes (run 26a). It is
        not part of ``make signoff``.
    * - Extra DRC rules
-     - The kit's extra rules were not run. The sign-off leaves them out of a design of over
-       10,000 cells, at a release too, unless the configuration asks for them, and it does not.
-       The main rules and the density rules were run.
+     - A ``--release`` run leaves the kit's extra rules out of a design of over 10,000 cells, and
+       no release run has been made on this layout. The whole sign-off without ``--release`` runs
+       them; the run record *The kit's extra rules: fill spacing and TopMetal2 slits* gives their
+       results on this layout.
    * - Glitch power
      - The activity comes from a simulation without cell delays, so glitch power is left out of the
        power figure and of the IR drop at that power.

@@ -1008,9 +1008,12 @@ VSS pads. TopMetal1 straps run north to south and TopMetal2 straps east to west
 over the core, Metal5 straps cross the Metal4 supply pins of every SRAM and the
 logic rows, and Metal1 follows the cell rows. Every strap and rail stops at the
 edge of the keep-out. Where the ring does not reach a supply pad by itself, the
-core straps in front of the pad are extended into its supply bus. Static IR drop
-is at most 3% of 1.2 V on each rail, fed at the point 10 um inside each supply
-pad on the strap that enters it, and the grid stays within the DC
+core straps in front of the pad are extended into its supply bus. A VDD pad on
+the north or south side joins the ring's outer loop on TopMetal2 through bars of
+at most 20 um, 5 um apart, since the kit asks for a slit in any TopMetal2 wider
+than 30 um. Static IR drop is at most 3% of 1.2 V on each rail, fed at the point
+10 um inside each supply pad on the strap or bar that enters it nearest the
+pad's middle, and the grid stays within the DC
 electromigration limits of the technology LEF. The I/O supplies IOVDD and IOVSS
 run only in the pad ring and have their ports on the bond pins of their pads.
 
@@ -1020,7 +1023,8 @@ joins to its bond opening on TopMetal2.
 
 The GDS holds the kit's seal ring and the fill. Activ and GatPoly fill stand
 only where no cell, macro or pad stands, and metal fill keeps 0.45 um from
-every wire and off the memories (Metal1 to Metal4) and pads. Nothing is filled
+every wire and from other fill on its layer, and off the memories (Metal1 to
+Metal4) and pads. Nothing is filled
 over the keep-out on any layer.
 
 

@@ -580,6 +580,39 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - (23)
+   * - 28
+     - working build of 25aca80 (release 1.3's RTL, feeds as bars, fill on one grid)
+     - whole sign-off, ``--record``, the kit's extra rules included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not ended
+     - n/a
+     - n/a
+     - extra_rules.rst (24)
+   * - 28c
+     - clean clone of 25aca80, ``.ci/run``
+     - ``make ci``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - (25)
+   * - 28d
+     - GDS of 6de1c42 (fill in boxes), run 28's DEF
+     - ``--only drc,lvs``, the kit's extra rules included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not ended
+     - n/a
+     - n/a
+     - extra_rules.rst (26)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -626,6 +659,14 @@ folder, and the check failed on the missing reports; the report path is now abso
 (22) Steady all-hit frames with a full next bank 932 to 1,000 arcs per 1,000 cycles, the frame in
 which the next bank first fills 881 to 996; not a check, and run by hand.
 (23) 27 passed, 0 failed, in 50 minutes, beside run 27m.
+(24) Every check that had ended passed, LVS 24 of 24 among them, and the mutant bar was open (1
+of 2 items); drc had not ended when the record was written. Of its parts, five of the six parts of
+the kit's extra rules (the fill and slit rules among them), the main deck's back end and front
+end, and the wells found no marker; the density deck found 7 windows under 25 % on Metal2 and
+Metal3. The sixth part of the extra rules had run for over 70 minutes.
+(25) 27 passed, 0 failed, in 31 minutes, beside run 28.
+(26) Not ended when the record was written. The kit's density deck, run by hand on the same GDS
+(14 minutes), found no marker.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
@@ -643,4 +684,4 @@ working build of run 23 (``make runs/bagley_layout.png``), whose DEF run 24 repe
 byte. ``signoff_run25.txt`` holds the summary lines of run 25, the reverted attempt of the record
 *The all-hit rate with a full bank: attempts after release 1.3* (``rate_attempts.rst``).
 ``rate_probe.py`` is the probe of run 27 in the same record, and ``rate_probe_run27.txt`` an
-excerpt of its output.
+excerpt of its output. ``extra_rules.rst`` is the record of runs 28, 28c and 28d.
