@@ -14,10 +14,10 @@ Causes
 Fill spacing. ``flow/gds_fill.py`` placed the 2 um and 1 um squares of Metal1 to Metal4 in cells
 whose box was the square alone, and relied on their 2.45 um and 1.45 um steps for the spacing.
 The fill step chooses the grid's origin itself and may shift it between rows and polygons of the
-free area, so squares of one pattern came closer than the rule. On release 1.3's GDS, next to one
-of the reported places, two 1 um squares on Metal2 stood 0.36 um apart (590.075 to 591.075 um and
-591.435 to 592.435 um in x, overlapping by 0.15 um in y). A probe that fills five 200 um tiles
-around the reported places anew and measures the space between the fill shapes of each layer
+free area, so squares of one pattern came closer than the rule. On release 1.3's GDS, at a place
+that the deck marks for M2Fil.b (591.255, 1894.450 um), two 1 um squares on Metal2 stood 0.36 um
+apart (590.075 to 591.075 um and 591.435 to 592.435 um in x, overlapping by 0.15 um in y). A probe that fills five 200 um tiles
+around five marked places anew and measures the space between the fill shapes of each layer
 (KLayout's space check at 0.42 um, not the kit's deck) found 3, 1, 3 and 1 pairs on Metal1 to
 Metal4, and none on Metal5, whose squares sat in boxes of their pitch.
 
@@ -60,7 +60,7 @@ first whole sign-off with the kit's extra rules on this die. Run 28d: ``signoff 
 signoff/bagley.toml --only drc,lvs -j 8`` on the GDS of 6de1c42, the same DEF. Their results are
 in ``runs/README.rst`` and the README.
 
-Windows cut out of the GDS of 25aca80 around the reported places (30 um around each fill place,
+Windows cut out of the GDS of 25aca80 around eight marked places (30 um around each fill place,
 60 um around each feed), each run alone through the kit's ``sg13g2_maximal.drc``, gave no
 M1Fil.b to M4Fil.b and no Slt.c.TM2 marker. They gave markers of other rules along the cut edges
 (widths, enclosures and wells of shapes cut in two), which a window cannot judge, so these runs
