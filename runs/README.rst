@@ -609,7 +609,7 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - n/a
-     - not ended
+     - 4,849,144 markers, off grid
      - n/a
      - n/a
      - extra_rules.rst (26)
@@ -664,9 +664,11 @@ of 2 items); drc had not ended when the record was written. Of its parts, five o
 the kit's extra rules (the fill and slit rules among them), the main deck's back end and front
 end, and the wells found no marker; the density deck found 7 windows under 25 % on Metal2 and
 Metal3. The sixth part of the extra rules had run for over 70 minutes.
-(25) 27 passed, 0 failed, in 31 minutes, beside run 28.
-(26) Not ended when the record was written. The kit's density deck, run by hand on the same GDS
-(14 minutes), found no marker.
+(25) 27 passed, 0 failed, in 31 minutes, beside run 28; on e09c514 (the documents of these runs), 27
+passed, 0 failed, in 30 minutes.
+(26) Stopped by hand: the main deck's back end marked 4,849,144 fill squares on Metal1 to Metal4
+as off the 5 nm grid; density found no marker, nor did the kit's density deck run by hand on the
+same GDS (14 minutes). The fill was reverted (be70cdf).
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,

@@ -41,12 +41,17 @@ Mends
   below), and run 28's density deck
   found 7 windows of 800 um in the logic band under the kit's 25 % local density: Metal2 21.96 to
   24.24 %, Metal3 23.57 to 24.20 % (M2Fil.h, M3Fil.h).
-- 6de1c42: every metal square stands in a box of its pitch, at least half the spacing inside its
-  edges; on Metal1 to Metal4 the 2 um and 1 um squares stand 0.225 um inside, and the free area
-  keeps the other 0.225 um from the wires. The fill step may shift the grid, but never overlaps
-  two boxes, so no two squares come closer than 0.45 um. On eight tiles (the five above and three
-  in the logic band) the same probe found no pair under 0.42 um on any layer, with fill areas within 2 % of the fill before
-  25aca80.
+- 6de1c42 put every metal square in a box of its pitch, at least half the spacing inside its
+  edges; on Metal1 to Metal4 the 2 um and 1 um squares stood 0.225 um inside, and the free area
+  kept the other 0.225 um from the wires, so the fill step could shift the grid without bringing
+  two squares closer than 0.45 um. On eight tiles (the five above and three in the logic band)
+  the probe found no pair under 0.42 um on any layer, with fill areas within 2 % of the fill
+  before 25aca80, and the kit's density deck passed on the whole GDS (run 28d, and by hand). But
+  the fill step placed the 2.45 and 1.45 um boxes at origins off the 5 nm grid: run 28d's main
+  deck marked 1.14 to 1.28 million fill squares a layer on Metal1 to Metal4 (metal1_filler_Offgrid
+  to metal4_filler_Offgrid). be70cdf reverts it, so the tree holds 25aca80's fill and its density
+  miss. A fill that meets spacing, grid and density at once has not been built; one way is to keep
+  the boxes and give the fill step origins on the 5 nm grid.
 
 The floorplan changed (the feeds), so the layout was built again from the floorplan. Placement,
 tree, routing and the scan output change followed from it; synthesis was unchanged.
@@ -56,9 +61,13 @@ Runs
 ====
 
 Run 28: ``signoff run signoff/bagley.toml --record -j 8`` on the working build of 25aca80, the
-first whole sign-off with the kit's extra rules on this die. Run 28d: ``signoff run
-signoff/bagley.toml --only drc,lvs -j 8`` on the GDS of 6de1c42, the same DEF. Their results are
-in ``runs/README.rst`` and the README.
+first whole sign-off with the kit's extra rules on this die. Every check that had ended when this
+record was written passed, LVS 24 of 24 among them, with the mutant bar open; its drc had not
+ended. Of the drc's parts, five of the six parts of the extra rules (the fill and slit rules among
+them), the main deck's front and back end and the wells found no marker, the density deck found
+the 7 windows above, and the sixth part of the extra rules had run for over 100 minutes. Run 28d:
+``signoff run signoff/bagley.toml --only drc,lvs -j 8`` on the GDS of 6de1c42, the same DEF:
+stopped by hand once its main deck's back end had reported the off-grid fill.
 
 Windows cut out of the GDS of 25aca80 around eight marked places (30 um around each fill place,
 60 um around each feed), each run alone through the kit's ``sg13g2_maximal.drc``, gave no
