@@ -58,22 +58,20 @@ def fill_cell(name, shapes, width, height):
 def square(name, number, size, pitch):
     offset = um((pitch - size) / 2)
     box = db.Box(offset, offset, offset + um(size), offset + um(size))
-    return fill_cell(name, [(number, box)], pitch, pitch) + (None, 0)
-
-# A stepped pattern needs only its square inside the free area, so its squares come as close to the
-# wires as the margin of the free area allows. Later patterns keep the spacing from its squares. Its
-# squares keep their spacing to each other only on one grid, so a stepped pattern takes the tile's
-# corner as its origin: left to choose, the fill step may shift the grid between rows and polygons,
-# which brings squares of one pattern closer than the 0.42 um of the fill rules. A boxed pattern
-# keeps its spacing inside its cell's box and may shift.
-def stepped_square(name, number, size, pitch, space):
-    cell, box = fill_cell(name, [(number, db.Box(0, 0, um(size), um(size)))], size, size)
-    return cell, box, um(pitch), um(space)
+    return fill_cell(name, [(number, box)], pitch, pitch)
 
 # The fill is placed tile by tile, each with its own pattern origin. On the whole die at once, the
 # fill step took the free area as one polygon and fitted about half the squares that the same rules
 # fit tile by tile. Each tile stays half a spacing inside its edges, so neighbouring tiles keep the
 # spacing rules too. Each later pattern fills what the earlier ones left.
+#
+# The fill step aligns each pattern to the edges of the free area, so every edge of the free area
+# stands on the kit's 5 nm grid, and so does every box and square: the die, seal ring, wires and
+# outlines are on the grid, and every margin and inset below is a multiple of 5 nm.
+grid = um(0.005)
+
+def on_grid(length):
+    return length // grid * grid
 tile_size = um(200.0)
 area = inner.bbox()
 tiles = []
@@ -85,17 +83,13 @@ def fill_tiles(label, free_in, patterns):
     counts = [0] * len(patterns)
     for tile in tiles:
         free = free_in(tile)
-        for index, (cell, box, pitch, margin) in enumerate(patterns):
+        for index, (cell, box) in enumerate(patterns):
             if free.is_empty():
                 break
             left = db.Region()
             unfilled = db.Region()
             before = top.child_instances()
-            if pitch is None:
-                top.fill_region(free, cell, box, None, left, db.Vector(0, 0), unfilled)
-            else:
-                top.fill_region(free, cell, box, db.Vector(pitch, 0), db.Vector(0, pitch), tile.p1, left,
-                                db.Vector(margin, margin), unfilled)
+            top.fill_region(free, cell, box, None, left, db.Vector(0, 0), unfilled)
             counts[index] += top.child_instances() - before
             free = left + unfilled
     print(f"fill: {label}, " + ", ".join(f"{count} arrays of pattern {index + 1}" for index, count in enumerate(counts)))
@@ -110,13 +104,17 @@ def clipped(region, tile, margin):
 occupied.merge()
 front_margin = um(1.2)
 front_shapes = [(1, db.Box(0, 0, um(4.6), um(4.6))), (5, db.Box(um(5.8), 0, um(6.8), um(4.6)))]
-front = fill_cell("bagley_fill_front", front_shapes, 8.0, 5.8) + (None, 0)
+front = fill_cell("bagley_fill_front", front_shapes, 8.0, 5.8)
 fill_tiles("Activ and GatPoly", lambda tile: (inner & db.Region(tile)) - clipped(occupied, tile, front_margin) - keepout, [front])
 
-# Metal fill keeps 0.45 um from the wires of the top cell and its vias (the rule asks 0.42). Large
-# squares go first, then smaller ones in the room between the wires over the logic, where Metal1 to
-# Metal4 take stepped squares. Metal5 keeps the boxed ones, since the fill over the memories already
-# brings it near the 60 % limit of global density.
+# Metal fill keeps 0.45 um from the wires of the top cell and its vias and from other fill (the
+# rule asks 0.42). Each square stands in a box of its pitch, at least half the spacing inside the
+# box's edges, and the fill step never overlaps two boxes, however it shifts their grid. Large
+# squares go first, then smaller ones in the room between the wires over the logic. On Metal1 to
+# Metal4 the smaller squares stand exactly half the spacing inside their boxes, and the free area
+# keeps the other half from the wires, so they come as close to the wires as the rule allows.
+# Metal5 keeps the full spacing in the free area, since the fill over the memories already brings
+# it near the 60 % limit of global density.
 metals = [
     ("Metal1", 8, [pads, memories, cells], 0.45, True),
     ("Metal2", 10, [pads, memories], 0.45, True),
@@ -126,8 +124,8 @@ metals = [
     ("TopMetal1", 126, [pads], 3.5, None),
     ("TopMetal2", 134, [pads], 3.5, None),
 ]
-for name, number, outlines, space, stepped in metals:
-    margin = um(space)
+for name, number, outlines, space, close in metals:
+    margin = on_grid(um(space / 2)) if close else um(space)
     outline = db.Region()
     for region in outlines:
         outline += region
@@ -142,17 +140,14 @@ for name, number, outlines, space, stepped in metals:
             iterator.select_cells([top.cell_index()] + via_cells)
             wires.insert(iterator)
         blocked = wires.merged().sized(margin) + clipped(outline, tile, margin)
-        return (inner & db.Region(tile.enlarged(-margin // 2, -margin // 2))) - blocked - keepout
+        inset = on_grid(margin // 2)
+        return (inner & db.Region(tile.enlarged(-inset, -inset))) - blocked - keepout
 
-    if stepped is None:
+    if close is None:
         patterns = [square(f"bagley_fill_{name}_0", number, 8.0, 11.0)]
-    elif stepped:
-        patterns = [square(f"bagley_fill_{name}_0", number, 4.0, 5.0),
-                    stepped_square(f"bagley_fill_{name}_1", number, 2.0, 2.45, space),
-                    stepped_square(f"bagley_fill_{name}_2", number, 1.0, 1.45, space)]
     else:
         patterns = [square(f"bagley_fill_{name}_{index}", number, size, pitch)
-                    for index, (size, pitch) in enumerate([(4.0, 5.0), (2.0, 2.45), (1.0, 1.45)])]
+                    for index, (size, pitch) in enumerate([(4.0, 5.0), (2.0, 2.0 + space), (1.0, 1.0 + space)])]
     fill_tiles(name, free_metal, patterns)
 
 layout.write(output_file)
