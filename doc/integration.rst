@@ -409,8 +409,11 @@ Hand-off views
 Figures
 =======
 
-The figures come from run 23, the whole sign-off run on the layout of release 1.3, and from the
-project's own checks and clock report on that layout (run record *Release 1.3*).
+The figures come from run 23, the whole sign-off run on the layout of release 1.3 before its
+supply feeds changed, and from the project's own checks and clock report on that layout (run
+record *Release 1.3*). Run 29, the whole sign-off on the layout of 25aca80 with the fill of
+33356d0, recorded the same figures, and its own checks (run 29o) gave the same clock and
+utilization figures.
 
 .. list-table::
    :header-rows: 1
@@ -517,14 +520,15 @@ What the sign-off did not judge
        sees those pins. The flow therefore places an ``sg13g2_antennanp`` diode beside the data
        input of each output pad and beside the enable input of the MISO pad, 13 diodes in all.
        The sign-off does not judge these pins. ``make check-antenna`` reads them from the GDS with
-       a strict copy of the kit's antenna deck: on the layout of release 1.3 it found no marker,
-       with the 13 diodes and without them, and 36 without all 21 antenna diodes (run 26a). It is
-       not part of ``make signoff``.
+       a strict copy of the kit's antenna deck: on this layout it found no marker, with the 13
+       diodes and without them, and 36 without all 21 antenna diodes (run 29a). It is not part of
+       ``make signoff``.
    * - Extra DRC rules
      - A ``--release`` run leaves the kit's extra rules out of a design of over 10,000 cells, and
        no release run has been made on this layout. The whole sign-off without ``--release`` runs
-       them; the run record *The kit's extra rules: fill spacing and TopMetal2 slits* gives their
-       results on this layout.
+       them: on this layout they found no marker (run 29, with the main deck and the density
+       deck). The run record *The kit's extra rules: fill spacing and TopMetal2 slits* gives the
+       runs.
    * - Glitch power
      - The activity comes from a simulation without cell delays, so glitch power is left out of the
        power figure and of the IR drop at that power.

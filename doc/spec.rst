@@ -922,7 +922,7 @@ where 0.09 mm2 is the keep-out. Its side of 2,810.7 um is rounded to the grid
 common to the cell sites and rows (30.24 um), which gives a core of 2,812.32 um
 square. The routed layout of release 1.1 (run 16) held 52.11% utilization. The
 outline is frozen, so release 1.3, with about 4% more cell area, keeps that core
-and holds 52.68% (run 23).
+and holds 52.68% (run 23, and run 29o on the layout with the supply feeds as bars).
 
 The core lies 362.88 um inside the die edge on each side. The pads stand 140 um
 inside the edge and are 180 um deep, and the rest, rounded up to the grid, holds
@@ -1079,7 +1079,9 @@ instead.
 Up to run 8 the SRAM clock pins were scheduled 0.3 ns ahead of the flops, which
 took 0.27 ns more from the paths into the macros than the read paths needed, and
 put the spread at 0.567 ns. The figures below are those of the final layout of
-release 1.3, from the SRAM clock-pin report and the sign-off run 23.
+release 1.3, from the SRAM clock-pin report and the sign-off run 23. On the
+layout with the supply feeds as bars, the insertion, spread, hold cells and
+setup slack are the same (runs 29 and 29o); its other rows were not compared.
 
 Each clock gate is a node of the tree. The placement puts the gate beside its
 registers, and the tree builder hangs the leaf buffers below it, so the gated

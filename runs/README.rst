@@ -613,6 +613,50 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - extra_rules.rst (26)
+   * - 29
+     - working build of 33356d0 (run 28's DEF, fill in boxes on the 5 nm grid)
+     - whole sign-off, ``--record``, the kit's extra rules included
+     - +0.919
+     - 0
+     - +0.099
+     - n/a
+     - 0 markers
+     - 55,880
+     - 1.170
+     - extra_rules.rst, signoff_run29.txt (27)
+   * - 29o
+     - run 29's build, the steps of ``make signoff`` after the sign-off but its verdict step
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - extra_rules.rst (28)
+   * - 29a
+     - run 29's GDS, ``make check-antenna``
+     - antenna, strict deck
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - extra_rules.rst (29)
+   * - 29c
+     - clean clone of 33356d0, ``.ci/run``
+     - ``make ci``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - (30)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -660,15 +704,22 @@ folder, and the check failed on the missing reports; the report path is now abso
 which the next bank first fills 881 to 996; not a check, and run by hand.
 (23) 27 passed, 0 failed, in 50 minutes, beside run 27m.
 (24) Every check that had ended passed, LVS 24 of 24 among them, and the mutant bar was open (1
-of 2 items); drc had not ended when the record was written. Of its parts, five of the six parts of
-the kit's extra rules (the fill and slit rules among them), the main deck's back end and front
-end, and the wells found no marker; the density deck found 7 windows under 25 % on Metal2 and
-Metal3. The sixth part of the extra rules had run for over 70 minutes.
+of 2 items); the run was stopped before its drc gave a verdict. Of its parts, the six parts of the
+kit's extra rules (the fill and slit rules among them; the longest part's log, read after the
+stop, shows 0 markers in 5,662 s), the main deck's back end and front end, and the wells found no
+marker; the density deck found 7 windows under 25 % on Metal2 and Metal3.
 (25) 27 passed, 0 failed, in 31 minutes, beside run 28; on e09c514 (the documents of these runs), 27
 passed, 0 failed, in 30 minutes.
 (26) Stopped by hand: the main deck's back end marked 4,849,144 fill squares on Metal1 to Metal4
 as off the 5 nm grid; density found no marker, nor did the kit's density deck run by hand on the
 same GDS (14 minutes). The fill was reverted (be70cdf).
+(27) SIGNOFF OPEN with 28 checks passed and the mutant bar open (25 of 30, the same five
+survivors); drc 0 markers from 863 of the kit's rules and the density deck, in 7,338 s. Every
+recorded figure equals run 23's, so ``signoff.csv`` is unchanged.
+(28) 32 passed, 1 failed (``check-races-low``, a listed miss), each failing case failing as it must;
+EM worst TopMetal2 0.323 mA/um of 16.
+(29) 0 markers on the final GDS, 0 without the 13 pad diodes, 36 without all 21 antenna diodes.
+(30) 27 passed, 0 failed, in 31 minutes, beside run 29.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
@@ -686,4 +737,5 @@ working build of run 23 (``make runs/bagley_layout.png``), whose DEF run 24 repe
 byte. ``signoff_run25.txt`` holds the summary lines of run 25, the reverted attempt of the record
 *The all-hit rate with a full bank: attempts after release 1.3* (``rate_attempts.rst``).
 ``rate_probe.py`` is the probe of run 27 in the same record, and ``rate_probe_run27.txt`` an
-excerpt of its output. ``extra_rules.rst`` is the record of runs 28, 28c and 28d.
+excerpt of its output. ``extra_rules.rst`` is the record of runs 28 to 29c, and ``signoff_run29.txt`` holds the summary
+lines of run 29.
