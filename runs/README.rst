@@ -657,6 +657,28 @@ standard-cell area. Each run has its record beside this table.
      - n/a
      - n/a
      - (30)
+   * - 30
+     - clean clone of ea59541, ``make signoff``
+     - everything, the kit's extra rules included
+     - +0.919
+     - 0
+     - +0.099
+     - n/a
+     - 0 markers
+     - 55,880
+     - 1.170
+     - extra_rules.rst, signoff_run30.txt (31)
+   * - 30c
+     - clean clone of ea59541, ``.ci/run``
+     - ``make ci``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - (32)
 
 (1) The CMD outputs against CK_OUT with ideal clocks, before the CK_OUT pad delay enters ck_out's
 latency; the clk paths missed by 0.45 ns through the word-link AND, since replaced by a counter.
@@ -720,6 +742,10 @@ recorded figure equals run 23's, so ``signoff.csv`` is unchanged.
 EM worst TopMetal2 0.323 mA/um of 16.
 (29) 0 markers on the final GDS, 0 without the 13 pad diodes, 36 without all 21 antenna diodes.
 (30) 27 passed, 0 failed, in 31 minutes, beside run 29.
+(31) SIGNOFF OPEN with 29 checks passed, record 17 of 17 and lock 3 of 3 among them, and the
+mutant bar open; drc 0 markers in 6,985 s; the DEF equals run 29's byte for byte. Own checks and
+verdict: 33 passed and 1 failed (``check-races-low``, a listed miss). 164 minutes in all.
+(32) 27 passed, 0 failed, in 30 minutes, beside run 30.
 
 ``clock_report.txt`` is the SRAM clock-pin report of run 17 (``make clock-report`` in its
 ``make signoff``), and those of runs 18 to 20 are the same. ``signoff_run7.txt`` to ``signoff_run9.txt``,
@@ -737,5 +763,5 @@ working build of run 23 (``make runs/bagley_layout.png``), whose DEF run 24 repe
 byte. ``signoff_run25.txt`` holds the summary lines of run 25, the reverted attempt of the record
 *The all-hit rate with a full bank: attempts after release 1.3* (``rate_attempts.rst``).
 ``rate_probe.py`` is the probe of run 27 in the same record, and ``rate_probe_run27.txt`` an
-excerpt of its output. ``extra_rules.rst`` is the record of runs 28 to 29c, and ``signoff_run29.txt`` holds the summary
-lines of run 29.
+excerpt of its output. ``extra_rules.rst`` is the record of runs 28 to 30c, and ``signoff_run29.txt`` and
+``signoff_run30.txt`` hold the summary lines of runs 29 and 30.

@@ -139,3 +139,12 @@ Run 29a: ``make check-antenna`` on run 29's GDS: no marker on the final GDS, non
 pad diodes, and 36 without all 21 antenna diodes, as the check asks.
 
 Run 29c: ``.ci/run`` on a clean clone of 33356d0: 27 passed, 0 failed, in 31 minutes.
+
+Run 30: ``make signoff`` from a clean clone of ea59541, build/ empty, in 164 minutes. The flow
+built the same DEF as run 29 byte for byte, with the same fill counts. Its sign-off run gave SIGNOFF
+OPEN with 29 checks passed, record 17 of 17 and lock 3 of 3 among them, drc with no marker in
+6,985 s (the kit's extra rules and density included) and LVS 24 of 24, and the mutant bar open.
+The project's own checks and the verdict step that follow gave 33 passed and 1 failed: ``check-races-low``, a
+listed miss. ``signoff_run30.txt`` holds its summary lines.
+
+Run 30c: ``.ci/run`` on a clean clone of ea59541: 27 passed, 0 failed, in 30 minutes.
